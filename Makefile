@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: all bench mutants model test-model early ci lock
+.PHONY: all bench mutants model test-model early ci lock signoff
 
 all: bench
 
@@ -30,3 +30,16 @@ test-model:
 # and early sign-off of both levels
 ci:
 	bash scripts/ci.sh
+
+# Rebuild both levels to GDS, the top's clock tree included, and sign off each level, then run the
+# project's own checks on the final views. The partition goes first, because the top reads its
+# views and its sign-off result. Each level's sign-off writes to its own folder.
+signoff:
+	@status=0; \
+	$(MAKE) port_agent-final port_agent-views || exit 1; \
+	signoff run signoff/port_agent.toml --out build/signoff/port_agent || status=1; \
+	$(MAKE) fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image || exit 1; \
+	signoff run signoff/fulvetta_xbar.toml --out build/signoff/fulvetta_xbar || status=1; \
+	$(MAKE) -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or a check did not pass"; fi; \
+	exit $$status

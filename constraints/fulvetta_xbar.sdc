@@ -2,7 +2,8 @@
 
 # The flow reads this file alone, so scan_en and test_mode stay free and shift paths get repaired
 # too. The mode files set fulvetta_mode and hold the test controls before they source it.
-if {![info exists fulvetta_mode]} {
+set flow_constraints [expr {![info exists fulvetta_mode]}]
+if {$flow_constraints} {
   set fulvetta_mode func
 }
 
@@ -96,6 +97,17 @@ set_input_delay {*}$clk_outside -max $clk_test_budget $clk_test_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_test_inputs
 set_output_delay {*}$clk_outside -max $clk_test_budget $clk_test_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_test_outputs
+
+# scan_en and test_mode are held low in functional operation and change only while both clocks
+# run at the 40 ns shift period. Each sign-off mode holds them by case analysis, so the flow
+# alone times them. Give their paths three clk periods (37.5 ns, inside one shift period), so
+# that repair sizes their trees for shift and not for a 12.5 ns budget that no mode has.
+if {$flow_constraints} {
+  set static_test_inputs [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 3 -from $static_test_inputs -to [get_clocks clk]
+  set_multicycle_path -hold 2 -from $static_test_inputs -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from $static_test_inputs -to [get_clocks pclk]
+}
 
 set pclk_test_inputs [get_ports {scan_in[19]}]
 set pclk_test_outputs [get_ports {scan_out[19]}]

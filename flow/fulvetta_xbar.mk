@@ -248,8 +248,8 @@ fulvetta_xbar-route: $(TOP_BUILD)/5_2_route.odb
 fulvetta_xbar-final: $(TOP_BUILD)/6_final.odb $(TOP_ANTENNA_LEFS)
 fulvetta_xbar-gds: $(TOP_BUILD)/6_final.gds
 fulvetta_xbar-routed-image: doc/images/fulvetta_xbar_routed.png
-fulvetta_xbar-signoff: $(TOP_BUILD)/6_final.odb $(TOP_ANTENNA_LEFS)
-	signoff run signoff/fulvetta_xbar.toml
+fulvetta_xbar-signoff: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_ANTENNA_LEFS)
+	signoff run signoff/fulvetta_xbar.toml --out build/signoff/fulvetta_xbar
 fulvetta_xbar-groute: $(TOP_BUILD)/reports/3_congestion.rpt
 fulvetta_xbar-image: doc/images/fulvetta_xbar_placed.png
 

@@ -270,6 +270,113 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   }
 }
 
+# balance the leaves
+# The tree builder gives some sinks of a tap one buffer level fewer than the rest, which spread
+# the top's registers over 1.1 ns. Each round measures the mean arrival of the registers on every
+# leaf net under the top's taps, and hangs the early ones on a chain of delay cells of their own.
+# Only the registers move, because a buffer on the same net would carry its own leaves along.
+# The chain ends on a fine cell, which drives the registers. A late leaf stays as it is.
+proc measure_leaves {} {
+  global block tap_by_net leaf_sinks
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  set leaf_sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $::scan_flop_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $tap_by_net [$net getName]] || [tap_of $clock_pin] eq ""} {
+      continue
+    }
+    set time [late_arrival $clock_pin]
+    if {$time eq ""} {
+      continue
+    }
+    set leaf [$net getName]
+    dict set sums $leaf [expr {([dict exists $sums $leaf] ? [dict get $sums $leaf] : 0.0) + $time}]
+    dict lappend leaf_sinks $leaf $clock_pin
+  }
+  set means [dict create]
+  dict for {leaf total} $sums {
+    dict set means $leaf [expr {$total / [llength [dict get $leaf_sinks $leaf]]}]
+  }
+  return $means
+}
+
+proc delay_leaf {leaf_name master_names} {
+  global block db delay_count leaf_sinks
+  set sinks [dict get $leaf_sinks $leaf_name]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $sinks]}]
+  set y [expr {$y_sum / [llength $sinks]}]
+  set upstream [$block findNet $leaf_name]
+  foreach master_name $master_names {
+    incr delay_count
+    set cell [odb::dbInst_create $block [$db findMaster $master_name] "leaf_delay_$delay_count"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "leaf_delay_${delay_count}_clk"]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $net
+    set upstream $net
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+}
+
+# Take the delays measured during tap balancing, or the values of the first run where a cell
+# was not used there. A fine cell that drives a leaf's registers is slower than one that drives a
+# single buffer, so the counts round down and the later rounds make up the rest.
+set fine [dict get $unit_delay $fine_delay_cell]
+set coarse [dict get $unit_delay $delay_cell]
+if {$fine == 0.0} {
+  set fine 0.26
+}
+if {$coarse == 0.0} {
+  set coarse 1.06
+}
+set leaf_cells 0
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set leaf_means [measure_leaves]
+  set times [dict values $leaf_means]
+  note [format "leaf round %d: %d leaves from %.3f to %.3f ns, target %.3f ns" $round [dict size $leaf_means] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+  set inserted 0
+  dict for {leaf mean} $leaf_means {
+    set need [expr {$target - $mean}]
+    if {$need < $leaf_threshold} {
+      continue
+    }
+    set coarse_count [expr {max(0, int(floor(($need - $fine) / $coarse)))}]
+    set fine_count [expr {max(1, int(floor(($need - $coarse_count * $coarse) / $fine)))}]
+    set chain [concat [lrepeat $coarse_count $delay_cell] [lrepeat $fine_count $fine_delay_cell]]
+    delay_leaf $leaf $chain
+    incr inserted [llength $chain]
+  }
+  note "  $inserted delay cells for early leaves"
+  incr leaf_cells $inserted
+  if {!$inserted} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set leaf_means [measure_leaves]
+set times [dict values $leaf_means]
+note [format "leaves after balancing: %.3f to %.3f ns, %d delay cells" [tcl::mathfunc::min {*}$times] \
+  [tcl::mathfunc::max {*}$times] $leaf_cells]
+
 # report the balanced taps
 set means [measure_taps]
 dict for {name fields} $taps {

@@ -32,4 +32,4 @@ foreach corner {slow fast} {
 
 # Read the SDC again, so the port budgets count from the extracted arrivals.
 read_sdc $::env(TOP_SDC)
-report_stage_timing $::env(TOP_BUILD)/reports/6_final_timing.rpt "routed, wires from the global routes"
+report_stage_timing $::env(TOP_BUILD)/reports/6_final_timing.rpt "routed, extracted wires"

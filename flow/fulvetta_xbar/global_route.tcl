@@ -57,19 +57,23 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_before_repair.rpt "global route, before repair"
 
-# repair on placement wires, with margins for the routes
-# Every repair move on global-route parasitics routes the touched nets again, and over this die
-# repair_design had not finished its first pass after 16 minutes. The repairs therefore run on
-# placement estimates, with margins for the 0.6 ns by which the routes read worse after the
-# tree. The incremental route starts first, so that the router records every net the repairs
-# create. Started after them, detailed_placement crashed in the router's callback.
-set route_setup_margin 0.6
-set route_hold_margin 0.2
-global_route -start_incremental
-estimate_parasitics -placement
+# repair slew and capacitance on the routes
+# The routes read far worse than the placement wires that the tree's repair saw (3,591 slew misses
+# at first), because long nets detour around the partitions and SRAMs. Repair runs on the routes'
+# own parasitics, with the router outside incremental mode, since an incremental router routes
+# every touched net again after each move and took over 16 minutes in the first pass. The moved
+# and new nets are routed afterwards by one incremental round around detailed_placement.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_design.rpt "global route, after slew and capacitance repair"
+
+# repair setup, then hold, on the routes
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt
 
@@ -83,8 +87,10 @@ report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_timing.rpt "after global r
 
 # gate detailed routing
 # global_route stops with an error on overflow, so only timing is left to judge here.
+# Keep the routed database of a stopped run, so that its paths and wires can be read.
 lassign [worst_slacks] setup hold
 if {$setup < $route_setup_limit || $hold < $route_hold_limit} {
+  write_db $::env(TOP_BUILD)/5_1_grt_stopped.odb
   error [format "timing too far off for detailed routing (setup %.3f ns, hold %.3f ns)" $setup $hold]
 }
 

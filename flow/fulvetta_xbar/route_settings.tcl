@@ -25,6 +25,11 @@ set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set fine_delay_cell sky130_fd_sc_hd__clkbuf_2
 set balance_rounds 6
 
+# Leaves are delayed only when they arrive this much ahead of the target, so that a leaf is
+# never pushed past it by a whole fine step.
+set leaf_rounds 3
+set leaf_threshold 0.15
+
 # repair after the tree
 set setup_margin 0.05
 set hold_margin 0.10
@@ -50,6 +55,11 @@ set antenna_margin 30
 # Antennas are repaired on the detailed wires only. On the global routes one round found 2,582
 # violations and put in 4,336 diodes, and rerouting around them was still in the router's
 # congestion search 13 minutes later, twice.
+
+# Repair at global route works on the routes' own parasitics, which read within a few tens of
+# picoseconds of the extracted wires, so its margins are small.
+set route_setup_margin 0.05
+set route_hold_margin 0.08
 
 # Stop before detailed routing when global routing leaves more than this on the table.
 set route_setup_limit -0.30
@@ -108,11 +118,18 @@ proc report_stage_timing {path title} {
 proc check_top_constrained {} {
   set unconstrained [lrange [lindex [sta::check_timing_cmd 0 0 0 0 1 0 0] 0] 1 end]
   set partition_fed 0
+  set bounded 0
   set faults {}
   foreach name $unconstrained {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_ports $name]
+    }
+    # An endpoint reached only from an asynchronous reset pin has no clocked path, and its one
+    # bound is the pin's set_max_delay, which check_timing does not count.
+    if {[llength [find_timing_paths -to $pin -path_delay max]]} {
+      incr bounded
+      continue
     }
     set outside 0
     set starts [get_fanin -to $pin -startpoints_only -flat]
@@ -128,7 +145,7 @@ proc check_top_constrained {} {
       lappend faults $name
     }
   }
-  puts "check: [llength $faults] unconstrained endpoints, $partition_fed fed only by a partition without a timing view"
+  puts "check: [llength $faults] unconstrained endpoints, $partition_fed fed only by a partition without a timing view, $bounded bounded by set_max_delay alone"
   if {[llength $faults]} {
     error "[llength $faults] unconstrained endpoints, the first [lindex $faults 0]"
   }
