@@ -45,6 +45,18 @@ foreach layer_name {met1 met2 met3 met4 met5} {
   }
 }
 
+# take the tree's non-default rules off
+# With them, repair_design stopped on a tap net with a heap underflow in the router's 3D maze
+# search (GRT-0183).
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global route: non-default rules taken off $ruled nets"
+
 # route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} [list met1 $met1_adjustment met2 $met2_adjustment met3 $met3_adjustment \
