@@ -674,6 +674,8 @@ module tb_core_model
         wdat_active = 0;
         if (wdat_beat == 4) begin
           wdat_beat = 0;
+          if (wdat_lines_allowed[INDEX] > 0)
+            wdat_lines_allowed[INDEX]--;
           writeback = wdat_queue.pop_front();
           foreach (wbuf[k])
             if (wbuf[k].line == writeback.line)
@@ -750,7 +752,8 @@ module tb_core_model
       end
 
       // Drive the write-data channel
-      if (!wdat_active && wdat_queue.size() > 0 && !percent(wdat_gap_percent[INDEX])) begin
+      if (!wdat_active && wdat_queue.size() > 0 && wdat_lines_allowed[INDEX] != 0
+          && !percent(wdat_gap_percent[INDEX])) begin
         wdat_beat_value = wdat_queue[0].data[72*wdat_beat +: 72];
         if (wdat_inject_count[INDEX] > 0) begin
           wdat_beat_value = flip_bits(wdat_beat_value, wdat_inject_bits[INDEX]);

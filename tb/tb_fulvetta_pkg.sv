@@ -454,6 +454,9 @@ package tb_fulvetta_pkg;
   int writeback_delay_max [4] = '{default: 0};
   bit hold_writebacks [4] = '{default: 0};
 
+  // WriteBack lines whose beats a core may still start, or -1 for no limit
+  int wdat_lines_allowed [4] = '{-1, -1, -1, -1};
+
   // Hold each eviction until a SnoopUnique takes it, then send its WriteBack
   // this many cycles after the answer's first beat
   bit writeback_wait_snoop [4] = '{default: 0};

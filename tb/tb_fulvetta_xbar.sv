@@ -500,6 +500,31 @@ module tb_fulvetta_xbar;
     end
   endtask
 
+  // Poll a core model's count until it reaches a value
+  typedef enum {
+    COUNT_WDAT_LINES,
+    COUNT_WAITING,
+    COUNT_WBUF
+  } core_count_t;
+
+  function automatic int core_count(core_count_t kind, int core);
+    case (kind)
+      COUNT_WDAT_LINES: return wdat_lines_allowed[core];
+      COUNT_WAITING: return requests_waiting[core];
+      default: return wbuf_used[core];
+    endcase
+  endfunction
+
+  task automatic wait_count(string what, core_count_t kind, int core, int wanted, int limit = 500);
+    longint start;
+    start = cycle;
+    while (core_count(kind, core) != wanted) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%s: core %0d did not get there in %0d cycles", what, core, limit));
+    end
+  endtask
+
   task automatic stop_traffic();
     for (int c = 0; c < 4; c++) begin
       random_traffic[c] = 0;
@@ -938,6 +963,7 @@ module tb_fulvetta_xbar;
     fill_snoop_queues();
     race_one_line();
     race_writeback();
+    race_writeback_grant();
   endtask
 
   // Hold snp low at one port while the others read, so its queue fills
@@ -1055,6 +1081,64 @@ module tb_fulvetta_xbar;
       fail("random: no read was answered from a written-back line before its completion");
   endtask
 
+  // Release a WriteBack's beats and read its line from another core 0 to 14
+  // cycles later, so that the read reaches the center around the WriteBack's
+  // grant, from either write-data slot of every port. The target models fail
+  // if the two are ever outstanding together.
+  task automatic race_writeback_grant();
+    longint line;
+    longint earlier;
+    longint dirty_before;
+    int reader;
+    int ahead;
+    note("random: a read of a WriteBack's line 0 to 14 cycles after the WriteBack's beats leave the core");
+    line = TARGET0_LINES + 64'h4C00;
+    target_latency = '{16, 16};
+    for (int c = 0; c < 4; c++) begin
+      writeback_delay_max[c] = 0;
+      wdat_gap_percent[c] = 0;
+      srsp_gap_percent[c] = 0;
+    end
+    for (int owner = 0; owner < 4; owner++) begin
+      for (int second = 0; second < 2; second++) begin
+        ahead = 0;
+        for (int offset = 0; offset < 15; offset++) begin
+          reader = (owner + 1 + offset % 3) % 4;
+          earlier = line + 1;
+          push_command(owner, CMD_WRITE, line);
+          if (second)
+            push_command(owner, CMD_WRITE, earlier);
+          wait_core(owner, "own the raced line");
+
+          // With second set, an earlier WriteBack takes the other write-data slot
+          wdat_lines_allowed[owner] = second;
+          if (second)
+            push_command(owner, CMD_EVICT, earlier);
+          push_command(owner, CMD_EVICT, line);
+          wait_count("evictions", COUNT_WBUF, owner, 1 + second);
+          wait_cycles(1);
+          wait_count("WriteBacks taken", COUNT_WAITING, owner, 0);
+          wait_count("earlier WriteBack beats", COUNT_WDAT_LINES, owner, 0);
+          wdat_lines_allowed[owner] = -1;
+          wait_cycles(offset);
+          dirty_before = answers_dirty;
+          push_command(reader, CMD_READ_SHARED, line);
+          wait_idle("read against a granted WriteBack");
+
+          // A read granted first is answered Dirty from the write-back buffer
+          if (answers_dirty > dirty_before)
+            ahead++;
+          line += 2;
+        end
+        note($sformatf("random: port %0d, WriteBack %0d of 2: %0d of 15 reads granted ahead of it", owner,
+                       second + 1, ahead));
+        if (ahead == 0 || ahead == 15)
+          fail("random: the reads did not straddle the WriteBack's grant");
+      end
+    end
+    target_latency = '{4, 4};
+  endtask
+
   // ---------------------------------------------------------------------
   // wb_order
   // ---------------------------------------------------------------------
@@ -1152,7 +1236,41 @@ module tb_fulvetta_xbar;
     srsp_gap_percent[0] = 0;
     read_back(1, first);
     read_back(1, second);
+    for (int c = 0; c < 4; c++)
+      for (int early = 1; early <= 2; early++)
+        beats_held_once(c, early);
   endtask
+
+  // Send one or two WriteBacks whole, then take a WriteBack whose beats are
+  // held until the core's next WriteBack has been taken behind it. Beats
+  // must fill the older WriteBack's slot first.
+  task automatic beats_held_once(int core, int early);
+    longint lines [$];
+    note($sformatf("wb_order: core %0d sends %0d WriteBacks whole, then holds one WriteBack's beats until the next is taken",
+                   core, early));
+    for (int k = 0; k < early + 2; k++)
+      lines.push_back(TARGET0_LINES + 64'h5C0 + longint'(core * 32 + early * 8 + k));
+    foreach (lines[k])
+      push_command(core, CMD_WRITE, lines[k]);
+    wait_core(core, "own lines");
+    wdat_lines_allowed[core] = early;
+    for (int k = 0; k < early; k++)
+      push_command(core, CMD_EVICT, lines[k]);
+    wait_count("whole WriteBacks' beats", COUNT_WDAT_LINES, core, 0, 200);
+    push_command(core, CMD_EVICT, lines[early]);
+    wait_cycles(2);
+    wait_count("held WriteBack taken", COUNT_WAITING, core, 0);
+
+    // Take the next WriteBack once only the held one is left
+    wait_count("whole WriteBacks' completions", COUNT_WBUF, core, 1);
+    push_command(core, CMD_EVICT, lines[early + 1]);
+    wait_cycles(2);
+    wait_count("next WriteBack taken", COUNT_WAITING, core, 0);
+    wdat_lines_allowed[core] = -1;
+    wait_idle("held WriteBack beats");
+    read_back((core + 1) % 4, lines);
+  endtask
+
 
   // ---------------------------------------------------------------------
   // drop
@@ -1232,9 +1350,40 @@ module tb_fulvetta_xbar;
       push_command(3, CMD_EVICT, batch[k]);
     wait_idle("write back the taken lines");
     read_back(2, batch);
+    drop_record_order();
     drop_held_completions();
     drop_answer_timing();
     cancel_under_stall();
+  endtask
+
+  // Fill the record with four flagged answers, then send the WriteBacks in
+  // another order, so that every record entry meets both WriteBack slots
+  task automatic drop_record_order();
+    longint batch [$];
+    longint order [$];
+    int orders [2][4] = '{'{3, 2, 1, 0}, '{1, 0, 3, 2}};
+    note("drop: four flagged answers fill the record, then their WriteBacks arrive reversed and pairwise swapped");
+    for (int round = 0; round < 2; round++) begin
+      batch.delete();
+      order.delete();
+      for (int k = 0; k < 4; k++)
+        batch.push_back(TARGET1_LINES + 64'h710 + longint'(round * 4 + k));
+      for (int k = 0; k < 4; k++)
+        order.push_back(batch[orders[round][k]]);
+      own_and_hold(2, order);
+      foreach (batch[k])
+        push_command(3, CMD_READ_UNIQUE, batch[k]);
+      wait_core(3, "take lines");
+      release_holds();
+      wait_idle("record order");
+      foreach (batch[k])
+        push_command(3, CMD_EVICT, batch[k]);
+      wait_idle("write back the record lines");
+      foreach (batch[k])
+        if (memory_read(batch[k]) != golden_latest(batch[k]))
+          fail($sformatf("drop: %s does not hold core 3's copy after its WriteBack", line_text(batch[k])));
+    end
+    note("every WriteBack that met a record entry was cancelled");
   endtask
 
   // The message model's drop-record case, with completions held at the target
@@ -1702,10 +1851,13 @@ module tb_fulvetta_xbar;
     // Count the corrections and clear them
     wait_status_copy();
     expect_status(32'hF, 32'h1, "after the single-error sweeps");
+
+    // An agent forwards a corrected beat with its check byte regenerated, so
+    // the requester's checker finds a Dirty beat clean and counts it no second time
     apb_read(REG_CORR_COUNT, data);
     note($sformatf("CORR_COUNT %0d after 864 swept single errors", data));
-    if (data < 864)
-      fail("CORR_COUNT counts fewer events than swept single errors");
+    if (data != 864)
+      fail("CORR_COUNT does not count each swept single error exactly once");
     apb_expect(REG_UNCORR_COUNT, 0, "UNCORR_COUNT after the single-error sweeps");
     apb_write(REG_ERR_STATUS, 32'h1);
     apb_write(REG_CORR_COUNT, 0);
@@ -1793,8 +1945,8 @@ module tb_fulvetta_xbar;
     expect_status(32'hF, 32'h1, "after single errors");
     apb_read(REG_CORR_COUNT, data);
     note($sformatf("CORR_COUNT %0d after 12 single errors", data));
-    if (data < 12)
-      fail("CORR_COUNT counts fewer events than single errors injected");
+    if (data != 12)
+      fail("CORR_COUNT does not count each injected single error exactly once");
     apb_expect(REG_UNCORR_COUNT, 0, "UNCORR_COUNT after single errors");
     if (!irq_corrected || irq_fatal)
       fail("irq_corrected should be high and irq_fatal low after single errors");

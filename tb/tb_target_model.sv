@@ -36,6 +36,7 @@ module tb_target_model
 
   longint input_queue [$];
   bit tag_busy [256];
+  bit line_outstanding [longint];
   bit tag_write [256];
   longint tag_line [256];
   logic [7:0] write_request_tags [$];
@@ -62,6 +63,7 @@ module tb_target_model
 
   function automatic void clear_all();
     input_queue.delete();
+    line_outstanding.delete();
     foreach (tag_busy[t]) begin
       tag_busy[t] = 0;
       tag_write[t] = 0;
@@ -100,6 +102,13 @@ module tb_target_model
                      target_of(line)));
     if (tag_busy[req_tag])
       fail($sformatf("%s tag %0d reissued while outstanding", name(), req_tag));
+
+    // The center grants no request for a line while another one for it is
+    // outstanding, so the target never holds two requests for one line
+    if (line_outstanding.exists(line))
+      fail($sformatf("%s got a request (write %0b) for %s while another one for it is outstanding", name(),
+                     req_write, line_text(line)));
+    line_outstanding[line] = 1;
     tag_busy[req_tag] = 1;
     tag_write[req_tag] = req_write;
     tag_line[req_tag] = line;
@@ -267,6 +276,7 @@ module tb_target_model
           rsp_last <= 1;
           sending = 0;
           tag_busy[current.tag] = 0;
+          line_outstanding.delete(current.line);
           target_outstanding[INDEX]--;
         end else begin
           rsp_last <= 0;
