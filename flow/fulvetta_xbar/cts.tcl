@@ -337,7 +337,7 @@ proc delay_leaf {leaf_name master_names} {
 
 # Take the delays measured during tap balancing, or the values of the first run where a cell
 # was not used there. A fine cell that drives a leaf's registers is slower than one that drives a
-# single buffer, so the counts round down and the later rounds make up the rest.
+# single buffer, and the chain's last cell counts as such.
 set fine [dict get $unit_delay $fine_delay_cell]
 set coarse [dict get $unit_delay $delay_cell]
 if {$fine == 0.0} {
@@ -355,12 +355,15 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
   set inserted 0
   dict for {leaf mean} $leaf_means {
     set need [expr {$target - $mean}]
-    if {$need < $leaf_threshold} {
+    set sink_count [llength [dict get $leaf_sinks $leaf]]
+    set last [expr {$leaf_driver_delay + $leaf_driver_load_delay * $sink_count}]
+    if {$need < $leaf_threshold * $last} {
       continue
     }
-    set coarse_count [expr {max(0, int(floor(($need - $fine) / $coarse)))}]
-    set fine_count [expr {max(1, int(floor(($need - $coarse_count * $coarse) / $fine)))}]
-    set chain [concat [lrepeat $coarse_count $delay_cell] [lrepeat $fine_count $fine_delay_cell]]
+    set rest [expr {$need - $last}]
+    set coarse_count [expr {max(0, int(floor(($rest + 0.5 * $fine) / $coarse)))}]
+    set fine_count [expr {max(0, int(round(($rest - $coarse_count * $coarse) / $fine)))}]
+    set chain [concat [lrepeat $coarse_count $delay_cell] [lrepeat [expr {$fine_count + 1}] $fine_delay_cell]]
     delay_leaf $leaf $chain
     incr inserted [llength $chain]
   }

@@ -25,10 +25,14 @@ set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set fine_delay_cell sky130_fd_sc_hd__clkbuf_2
 set balance_rounds 6
 
-# Leaves are delayed only when they arrive this much ahead of the target, so that a leaf is
-# never pushed past it by a whole fine step.
+# A clkbuf_2 that drives a leaf's registers added 0.33 ns to a leaf of a few registers and 0.47
+# ns to one of 20 at ss on placement wires, against 0.26 ns when it drives one buffer. A leaf is
+# delayed only when it is early by at least 70% of that last cell, so that it is never pushed
+# far past the target.
 set leaf_rounds 3
-set leaf_threshold 0.15
+set leaf_driver_delay 0.30
+set leaf_driver_load_delay 0.0085
+set leaf_threshold 0.7
 
 # repair after the tree
 set setup_margin 0.05
