@@ -1239,6 +1239,8 @@ module tb_fulvetta_xbar;
     for (int c = 0; c < 4; c++)
       for (int early = 1; early <= 2; early++)
         beats_held_once(c, early);
+    for (int c = 0; c < 4; c++)
+      beats_behind_next(c);
   endtask
 
   // Send one or two WriteBacks whole, then take a WriteBack whose beats are
@@ -1271,6 +1273,36 @@ module tb_fulvetta_xbar;
     read_back((core + 1) % 4, lines);
   endtask
 
+  // Chain the case above: each WriteBack is taken while the one before it
+  // still waits for its beats, so the oldest collecting line moves from slot
+  // to slot at every step
+  task automatic beats_behind_next(int core);
+    longint lines [$];
+    note($sformatf("wb_order: core %0d holds each WriteBack's beats until its next WriteBack is taken, six in a chain",
+                   core));
+    for (int k = 0; k < 6; k++)
+      lines.push_back(TARGET0_LINES + 64'h5C0 + longint'(core * 32 + 24 + k));
+    foreach (lines[k])
+      push_command(core, CMD_WRITE, lines[k]);
+    wait_core(core, "own lines");
+    wdat_lines_allowed[core] = 1;
+    push_command(core, CMD_EVICT, lines[0]);
+    wait_count("first WriteBack beats", COUNT_WDAT_LINES, core, 0);
+    push_command(core, CMD_EVICT, lines[1]);
+    wait_cycles(2);
+    wait_count("second WriteBack taken", COUNT_WAITING, core, 0);
+    for (int n = 2; n < lines.size(); n++) begin
+      wait_count("WriteBack completion", COUNT_WBUF, core, 1);
+      push_command(core, CMD_EVICT, lines[n]);
+      wait_cycles(2);
+      wait_count("next WriteBack taken", COUNT_WAITING, core, 0);
+      wdat_lines_allowed[core] = 1;
+      wait_count("older WriteBack beats", COUNT_WDAT_LINES, core, 0);
+    end
+    wdat_lines_allowed[core] = -1;
+    wait_idle("beats behind the next WriteBack");
+    read_back((core + 1) % 4, lines);
+  endtask
 
   // ---------------------------------------------------------------------
   // drop
