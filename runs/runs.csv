@@ -10,3 +10,13 @@ top_synth,b80745f,fulvetta_xbar,synthesis,,,,,,,37595 cells (4 SRAMs) against 17
 port_agent_route,32ba8eb,port_agent,final database and views,0.175,0,0.097,0,0,246028,RTL b80745f; extracted RC; setup at ss and hold at ff; 83 antenna nets after 1383 diodes; 47% utilization; skew 0.859 ns at ss; sign-off FAIL with antenna electrical clocks coverage and mutants pending
 fulvetta_xbar_cts,4e5c85d,fulvetta_xbar,clock tree,0.208,0,0.088,not run,not run,,partition a black box; placement wires; H-tree 52 buffers and 24 taps; partition registers 3.962-3.968 ns and top taps 3.808-4.003 ns at ss; top registers 3.020-4.141 ns; 61 delay cells; 286 hold buffers
 fulvetta_xbar_route_a,0685d28,fulvetta_xbar,global route,-2.267,-84.852,-0.147,0,not run,,partition views read; stopped at the timing gate; scan_en to partitions -2.267 (flow SDC at 12.5 ns); functional worst -0.807 from a 0.516 pF global-route detour; 1789 antenna nets before repair; 36.57% routing use
+port_agent_mutants_a,797bf31,port_agent,bench coverage and mutants,,,,,,,signoff --only design/bench/coverage/mutants -j 4; mutants 28 of 30 (1 proved equivalent) and 18 of 20; survivors agent_drop_record.sv:42 agent_secded_check.sv:47 agent_request_queue.sv:84 agent_write_buffer.sv:149; lines 100% and branches 98.96%; 1996 beats per kcycle; snoop and return latency 8
+fulvetta_xbar_mutants_a,797bf31,fulvetta_xbar,bench coverage and mutants,,,,,,,signoff --only lock/design/bench/coverage/mutants -j 4; mutants 29 of 30 and 17 of 20; survivors ordering_point.sv:239 ordering_point.sv:414 (two) reset_sync.sv:22; lines 100% and branches 98.81%; 1996 beats per kcycle; snoop and return latency 8
+port_agent_mutants_b,69b5855,port_agent,bench coverage and mutants,,,,,,,new tests; mutants 30 of 30 (1 proved equivalent) and 19 of 20; survivor agent_request_queue.sv:84 (request ID reaches no pin of the top); lines 100% and branches 98.96%; 1996 beats per kcycle; snoop and return latency 8
+fulvetta_xbar_mutants_b,69b5855,fulvetta_xbar,bench coverage and mutants,,,,,,,new tests; mutants 30 of 30 and 17 of 20; survivors ordering_point.sv:414 (two; request ID) reset_sync.sv:22 (status reset release); lines 100% and branches 98.81%; 1996 beats per kcycle; snoop and return latency 8
+port_agent_mutants_c0,69b5855,port_agent,bench,,,,,,,working tree with the chained WriteBack case later committed as 45fced3; SIGNOFF FAIL as port_agent_mutants_c
+port_agent_mutants_c,45fced3,port_agent,bench,,,,,,,SIGNOFF FAIL; run test=wb_order fails on the RTL (line 15db written with 15da's data); coverage and mutants not judged; 1996 beats per kcycle; snoop and return latency 8
+port_agent_mutants_d,45fced3,port_agent,none,,,,,,,SIGNOFF ERROR; a trial tb/pending beside signoff/pending; removed
+fulvetta_xbar_mutants_c,45fced3,fulvetta_xbar,bench,,,,,,,SIGNOFF FAIL; run test=wb_order fails on the RTL as at port_agent_mutants_c; coverage and mutants not judged; 1996 beats per kcycle; snoop and return latency 8
+fulvetta_xbar_ci_coverage,45fced3,fulvetta_xbar,bench and coverage,,,,,,,command of the CI coverage step with --out build/verif/ci_coverage; 109 s; SIGNOFF FAIL on test=wb_order
+fulvetta_xbar_ci_step,45fced3,fulvetta_xbar,bench and coverage,,,,,,,copy of the CI coverage step with the step summary of scripts/ci.sh before its commit; 117 s; the summary named the step as failed

@@ -7,6 +7,7 @@ threads=${THREADS:-4}
 passed=0
 failed=0
 failures=()
+results=()
 
 # run one step and count it
 step() {
@@ -16,10 +17,12 @@ step() {
     echo "ci: step $name: $*"
     if "$@"; then
         passed=$((passed + 1))
+        results+=("$name passed in $((SECONDS - start)) s")
         echo "ci: step $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
+        results+=("$name FAILED after $((SECONDS - start)) s")
         echo "ci: step $name FAILED after $((SECONDS - start)) s"
     fi
 }
@@ -38,6 +41,10 @@ mkdir -p build/ci
 
 # function: locked limits, bench and mutants on the RTL
 step bench verdict build/ci/bench.log run signoff/fulvetta_xbar.toml --only lock,design,bench,mutants
+
+# line and branch coverage of the RTL by the bench
+step coverage verdict build/ci/coverage.log run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage -j "$threads" \
+    --out build/ci/coverage
 
 # reference model
 step reference-model python3 -m pytest -q tests/model
@@ -58,6 +65,10 @@ step top-floorplan make --no-print-directory THREADS="$threads" fulvetta_xbar-pd
 step own-checks-fail make --no-print-directory THREADS="$threads" checks-fail \
     CHECKS_CASE_TOP_ODB=build/fulvetta_xbar/2_3_pdn.odb
 
+echo "ci: summary"
+for result in "${results[@]}"; do
+    echo "ci:   $result"
+done
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi

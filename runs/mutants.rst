@@ -1,0 +1,334 @@
+Mutant survivors and coverage of the bench
+==========================================
+
+The port agent is tested where it stands, by the top's bench in
+``tb/tb_fulvetta_xbar.sv``, so both levels judge the same twelve runs. The
+mutants level draws its mutants from each level's own RTL. A survivor is
+answered by a run that tells the mutant apart from the design at the top's
+pins, and every new check below follows *Fulvetta-XBAR ports and registers*
+and *Fulvetta-XBAR specification*, not the RTL.
+
+Runs
+----
+
+Each level was run with its own output folder, on 4 cores:
+
+.. code-block:: sh
+
+   signoff run signoff/port_agent.toml --only design,bench,coverage,mutants -j 4 --out build/verif/pa_mut
+   signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage,mutants -j 4 --out build/verif/top_mut
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Run (``runs.csv``)
+     - Commit
+     - Level
+     - Result
+   * - ``port_agent_mutants_a``
+     - 797bf31
+     - ``port_agent``
+     - Coverage and mutants pass, 4 survivors, 4 min 25 s
+   * - ``fulvetta_xbar_mutants_a``
+     - 797bf31
+     - ``fulvetta_xbar``
+     - Coverage and mutants pass, 4 survivors, 9 min 43 s
+   * - ``port_agent_mutants_b``
+     - 69b5855
+     - ``port_agent``
+     - Coverage and mutants pass, 1 survivor, 3 min 23 s
+   * - ``fulvetta_xbar_mutants_b``
+     - 69b5855
+     - ``fulvetta_xbar``
+     - Coverage and mutants pass, 3 survivors, 9 min 4 s
+   * - ``port_agent_mutants_c``
+     - 45fced3
+     - ``port_agent``
+     - ``SIGNOFF FAIL``, run ``test=wb_order`` fails, so coverage and
+       mutants are not judged, 2 min 41 s. A run of the same bench before
+       its commit (``port_agent_mutants_c0``) gave the same result
+   * - ``port_agent_mutants_d``
+     - 45fced3
+     - ``port_agent``
+     - ``SIGNOFF ERROR`` at once, with a trial list of open items in
+       ``tb/pending`` beside ``signoff/pending``. Sign-off keeps one list,
+       and the trial file was removed
+   * - ``fulvetta_xbar_mutants_c``
+     - 45fced3
+     - ``fulvetta_xbar``
+     - As ``port_agent_mutants_c``, 3 min 30 s
+
+Commit 69b5855 holds the new tests. Commit 45fced3 adds the chained
+WriteBack case, which fails on the RTL (see `Listed miss`_). While that run
+fails, neither level can judge coverage or mutants, so the figures of 69b5855
+are the last ones measured.
+
+Caught mutants
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - 797bf31
+     - 69b5855
+     - Bar
+   * - ``port_agent``
+     - All (30)
+     - 28 (1 proved equivalent)
+     - 30 (1 proved equivalent)
+     - 26
+   * - ``port_agent``
+     - Control (20)
+     - 18
+     - 19
+     - 14
+   * - ``fulvetta_xbar``
+     - All (30)
+     - 29
+     - 30
+     - 26
+   * - ``fulvetta_xbar``
+     - Control (20)
+     - 17
+     - 17
+     - 14
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 8 34 34 24
+
+   * - Level
+     - Place and change
+     - 797bf31
+     - 69b5855
+   * - Agent
+     - ``agent_drop_record.sv:42``, record compare stuck at 0
+     - Survived
+     - Caught by ``test=drop``
+   * - Agent
+     - ``agent_secded_check.sv:47``, correction of check bit 0 in the
+       outbound lane's checker stuck at 0
+     - Survived
+     - Caught by ``test=errors``
+   * - Agent
+     - ``agent_request_queue.sv:84``, load condition of the ID part of the
+       request register inverted
+     - Survived
+     - Survived, reaches no pin of the top
+   * - Agent
+     - ``agent_write_buffer.sv:149``, allocation term of the oldest-line
+       choice stuck at 0
+     - Survived
+     - Caught by ``test=wb_order``
+   * - Top
+     - ``ordering_point.sv:239``, grant-register compare of the pre-compare
+       inverted (CAM entry of port 1, slot 6)
+     - Survived
+     - Caught by ``test=random``
+   * - Top
+     - ``ordering_point.sv:414``, ``move[0]`` stuck at 0 as the load of
+       ``wait_id``
+     - Survived
+     - Survived, reaches no pin
+   * - Top
+     - ``ordering_point.sv:414``, ``move[2]`` stuck at 1 as the load of
+       ``wait_id``
+     - Survived
+     - Survived, reaches no pin
+   * - Top
+     - ``reset_sync.sv:22``, ``test_mode`` stuck at 1 in the synchronizer of
+       ``status_rst_n``
+     - Survived
+     - Survived, no check from the specification sees it
+
+The partition's survivors at 797bf31 are the four named in its route record.
+Each catch was also seen before the sign-off runs, on a mutant bench built
+from the mutants level's own netlist with the working bench and run with
+``+signoff_mutant``.
+
+New tests
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus and check
+     - Mutant
+   * - every run
+     - A target model fails when it takes a request for a line while another
+       request for that line is still outstanding at it. The ordering point
+       grants no request for a line while another granted one is
+       outstanding, and a request is outstanding at the target from its
+       request to its last response beat
+     - Makes the race below visible
+   * - ``random``
+     - Every port owns a line and evicts it, alone or behind an earlier
+       WriteBack in the other write-data slot, with its beats held. The beats
+       are released, and another core reads the line 0 to 14 cycles later at
+       a target latency of 16. In each of the 8 cases 4 of the 15 reads are
+       granted ahead of the WriteBack and the rest after it, so the sweep
+       straddles the grant. The run fails if a case does not straddle it
+     - ``ordering_point.sv:239``, which lets the read be granted while the
+       WriteBack of port 1's slot 6 is outstanding
+   * - ``drop``
+     - Four SnoopUnique answers fill the drop record, and the WriteBacks then
+       arrive in reversed and in pairwise swapped order, so each record entry
+       meets both write-data slots. A WriteBack that writes memory after its
+       line was taken fails the target model's write check
+     - ``agent_drop_record.sv:42`` (entry 2 against WriteBack slot 1)
+   * - ``wb_order``
+     - Each core sends one or two WriteBacks whole, then takes a WriteBack
+       whose beats are held until its next WriteBack has been taken, so two
+       WriteBacks collect at once with the older one in either slot
+     - ``agent_write_buffer.sv:149``
+   * - ``errors``
+     - ``CORR_COUNT`` must equal the single errors injected, 12 after the
+       first part and 864 after the sweeps. A corrected beat leaves the agent
+       with its check byte regenerated, so the requester finds a corrected
+       Dirty beat clean and does not count it again
+     - ``agent_secded_check.sv:47``, where the requester counts a beat with
+       check bit 0 flipped a second time
+   * - ``wb_order``
+     - Six WriteBacks of one core in a chain, each taken while the one before
+       it still waits for its beats (commit 45fced3)
+     - Fails on the RTL
+
+The core model can hold its write-data beats for a number of whole lines
+(``wdat_lines_allowed``), which *Fulvetta-XBAR ports and registers* allows,
+since gaps between beats may be of any length.
+
+Listed miss
+-----------
+
+The chained case fails on the RTL at every level and stays in the bench:
+
+.. code-block:: text
+
+   [3261] wb_order: core 0 holds each WriteBack's beats until its next WriteBack is taken, six in a chain
+   BENCH FAIL target 0 wrote line 00015db with data that is not the latest value (cycle 3424)
+
+``agent_write_buffer`` keeps ``oldest`` to choose which collecting slot the
+next beat fills, and sets it only when a slot opens while neither slot
+collects (line 149). Core 0's WriteBacks go through these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Slot
+     - ``oldest``
+     - Beats
+   * - 15d8
+     - 5, taken with no slot collecting
+     - 5
+     - sent at once
+   * - 15d9
+     - 6, taken with no slot collecting
+     - 6
+     - held
+   * - 15da
+     - 5, taken while 15d9 collects
+     - 6
+     - held, after 15d9's beats fill slot 6
+   * - 15db
+     - 6, taken while 15da collects
+     - 6, though slot 5 is older
+     - 15da's beats fill slot 6
+
+WriteBack 15db therefore leaves with 15da's data, and target 0 writes it. The
+pointer must name the slot that still collects when the other one opens. The
+RTL was not changed here. Until it is, ``test=wb_order`` fails at both levels,
+coverage and mutants cannot be judged, and ``signoff/pending`` lists none of
+these checks, so both levels report ``SIGNOFF FAIL``. Gate simulation repeats
+the same run and was not run here.
+
+Survivors that reach no pin
+---------------------------
+
+``agent_request_queue.sv:84`` and ``ordering_point.sv:414``
+   The request ID travels from ``xbar_req_id`` through the ordering point into
+   bits 36:29 of the tag entry and nowhere else. The tag table computes the
+   entry's check byte from the same bits that it stores, so any ID decodes
+   clean, and ``ERR_INJECT`` flips bits 0 and 1, whose syndrome does not depend
+   on the ID. ``core<i>_rsp_id`` comes from the agent's own copy of the ID, and
+   ``TAG_ERROR`` records only the tag and target. A wrong ID therefore reaches
+   no pin of the top. The partition's mutant does reach the partition's
+   ``xbar_req_id`` pin, but only a bench of ``port_agent`` alone, listed as an
+   ``[[extra_bench]]`` of ``signoff/port_agent.toml``, could look at it,
+   because the top's bench may not reach inside ``dut``.
+
+``reset_sync.sv:22`` (``u_reset_sync_status``)
+   With ``test_mode`` taken as high, ``status_rst_n`` follows ``presetn`` and
+   releases at its rise instead of two ``clk`` edges later. The ``clk`` sides
+   of the configuration copy and the status snapshot are then out of reset
+   earlier, but the ``pclk`` side, released by its own synchronizer two
+   ``pclk`` edges after the rise, starts no handshake before either release.
+   What remains is that error events reaching ``error_status`` in those two
+   cycles are counted rather than lost. The specification states neither the cycle in
+   which the status synchronizer releases nor the latency from a pin to the
+   counters, so no check written from it can tell the two apart.
+
+Coverage and bench figures
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 797bf31
+     - 69b5855
+     - Required
+   * - ``port_agent`` lines
+     - 100% (491 of 491)
+     - 100% (491 of 491)
+     - 90%
+   * - ``port_agent`` branches
+     - 98.96% (191 of 193)
+     - 98.96% (191 of 193)
+     - 90%
+   * - ``fulvetta_xbar`` lines
+     - 100% (1,316 of 1,316)
+     - 100% (1,316 of 1,316)
+     - 90%
+   * - ``fulvetta_xbar`` branches
+     - 98.81% (498 of 504)
+     - 98.81% (498 of 504)
+     - 90%
+   * - Sustained beats per 1,000 cycles
+     - 1,996
+     - 1,996
+     - 1,995 or more
+   * - Snoop latency, cycles
+     - 8
+     - 8
+     - 10 or less
+   * - Return latency, cycles
+     - 8
+     - 8
+     - 10 or less
+   * - ``rtl_simulation_s`` (``port_agent``, ``fulvetta_xbar``)
+     - 2.5, 1.9
+     - 3.0, 2.6
+     - under 40
+
+The three bench figures are the same at 45fced3.
+
+Coverage in CI
+--------------
+
+``scripts/ci.sh`` runs coverage as its own step after the bench step:
+
+.. code-block:: sh
+
+   signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage -j 4 --out build/ci/coverage
+
+The step's command took 109 s at 45fced3 (run ``fulvetta_xbar_ci_coverage``,
+with ``--out build/verif/ci_coverage``) and fails on ``test=wb_order``. CI now
+closes with a summary of every step, its result and its time. A copy of the step
+with that summary (run ``fulvetta_xbar_ci_step``, ``--out build/verif/ci_try``)
+printed ``ci:   coverage FAILED after 117 s``. CI as a whole was not run here.
