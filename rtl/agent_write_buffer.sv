@@ -146,8 +146,10 @@ module agent_write_buffer
       taken <= '0;
     end else begin
       fresh <= allocate;
-      if (allocate != 2'b00 && collecting == 2'b00) begin
-        oldest <= allocate[1];
+      // A slot taken while the other still collects queues behind it, so the
+      // collecting slot becomes the oldest.
+      if (allocate != 2'b00) begin
+        oldest <= (collecting == 2'b00) ? allocate[1] : !allocate[1];
       end
       for (int w = 0; w < 2; w++) begin
         if (allocate[w]) begin
