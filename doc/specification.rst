@@ -1061,7 +1061,8 @@ Testbench runs
        destination, and the snoop rate. The figure is counted over 16,000
        cycles from the first cycle in which every port has all its read slots
        in use, so the filling of the return pipeline falls inside the window.
-       The target model asserts that no tag is reissued while outstanding. The
+       The target model asserts that no tag is reissued while outstanding, and
+       in every run that a target never holds two requests for one line. The
        run gives the activity for power
    * - ``latency``
      - No contention, answers within 3 cycles. It prints ``FIGURE
@@ -1076,18 +1077,23 @@ Testbench runs
    * - ``random``
      - Random requests of four cores on a few lines over both targets, with
        random stalls. Data, single ownership and the order rules are checked
-       against the reference rules
+       against the reference rules. Reads of a line also race its WriteBack's
+       grant at offsets of 0 to 14 cycles, from both write-data slots of every
+       port
    * - ``wb_order``
      - WriteBacks from two ports on consecutive grants to one target, once
        with ``wdat`` bubbles, once with one cancelled, and once with a Dirty
-       transfer holding a source busy. The target memory model checks every
-       line
+       transfer holding a source busy. A WriteBack's beats are held until the
+       next WriteBack is taken, for every core and both slot orders, and one
+       core chains six WriteBacks, each taken while the one before it waits
+       for its beats. The target memory model checks every line
    * - ``drop``
      - A WriteBack refused at the core while a ReadUnique takes its line, so
        the drop record is used. More cancelled WriteBacks than the target's
        request credits, without a reset between them. The core models issue
        every WriteBack whose line a SnoopUnique took, and the drop record is
-       empty at the end
+       empty at the end. Four flagged answers fill the drop record, and their
+       WriteBacks then arrive reversed and swapped in pairs
    * - ``owned``
      - A core in O issues ReadUnique (share, write, read back from a third
        core)
@@ -1110,7 +1116,8 @@ Testbench runs
        with at least 1,000 random data words pass a second agent and a
        WriteBack to memory and back, and every one is still flagged. Every
        consumer sees an uncorrectable code or an error status, and the run
-       does not hang
+       does not hang. ``CORR_COUNT`` must read exactly 12, and later exactly
+       864, so each single error is counted once
    * - ``wrr``
      - ``SLOT_TABLE`` weights and order for requests that arrive in the same
        cycle, and a port with no entry that is never granted
