@@ -41,6 +41,13 @@ module tb_fulvetta_xbar;
   int preset_edges = 0;
   bit clk_reset_seen = 0;
   bit apb_reset_seen = 0;
+  int first_ready_edge [4];
+  int first_credit_edge [2];
+
+  // Test controls, low in every functional run
+  logic scan_en = 0;
+  logic test_mode = 0;
+  bit test_mode_phase = 0;
 
   // Core channels
   logic        core_req_valid [4];
@@ -107,8 +114,8 @@ module tb_fulvetta_xbar;
     .rst_n(rst_n),
     .pclk(pclk),
     .presetn(presetn),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(20'd0),
     .scan_out(scan_out),
     .core0_req_valid(core_req_valid[0]),
@@ -386,17 +393,46 @@ module tb_fulvetta_xbar;
 
   // Every port refuses transfers for the first 2 clk cycles after rst_n
   // rises, while the synchronizers release. The edges count from the first
-  // one after the rise, and each judges the cycle before it.
+  // one after the rise, and each judges the cycle before it. With test_mode
+  // high the synchronizers are passed, so the window does not apply.
   always @(posedge clk) begin
     if (!rst_n) begin
       release_edges = 0;
     end else if (release_edges < 3) begin
       release_edges++;
-      if (release_edges <= 2 && clk_outputs_high())
+      if (!test_mode && release_edges <= 2 && clk_outputs_high())
         fail($sformatf("a ready, valid or credit output is high at edge %0d after rst_n rose", release_edges));
-      if (release_edges == 2)
+      if (!test_mode && release_edges == 2)
         releases_checked++;
     end
+  end
+
+  // Record the edge after rst_n rises at which each port first opens
+  int opening_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      opening_edges = 0;
+      first_ready_edge = '{-1, -1, -1, -1};
+      first_credit_edge = '{-1, -1};
+    end else if (opening_edges < 64) begin
+      opening_edges++;
+      for (int c = 0; c < 4; c++)
+        if (first_ready_edge[c] < 0 && core_req_ready[c])
+          first_ready_edge[c] = opening_edges;
+      for (int t = 0; t < 2; t++)
+        if (first_credit_edge[t] < 0 && tgt_rsp_credit[t])
+          first_credit_edge[t] = opening_edges;
+    end
+  end
+
+  // The flow times scan_en and test_mode as static in functional operation,
+  // so any rise outside the test-mode release of reset_clk fails the run
+  always @(scan_en or test_mode or posedge clk) begin
+    if (scan_en !== 1'b0)
+      fail("scan_en left 0 in a functional run");
+    if (test_mode !== 1'b0 && !test_mode_phase)
+      fail("test_mode left 0 in a functional run");
   end
 
   always @(posedge pclk) begin
@@ -1685,6 +1721,65 @@ module tb_fulvetta_xbar;
     end
     keep_errors_over_reset();
     single_credit_after_reset();
+    test_mode_release();
+  endtask
+
+  // Release rst_n once with test_mode low and once with it high, from idle
+  // and at the same phase. The synchronizers' two stages are passed in test
+  // mode, so every port opens exactly 2 edges earlier.
+  task automatic test_mode_release();
+    int normal_ready [4];
+    int normal_credit [2];
+    note("reset_clk: rst_n released with test_mode high reaches the registers straight from the pin");
+    stop_traffic();
+    wait_idle("test-mode release");
+    pulse_clk_reset(4, -1, 0, 0.5);
+    wait_cycles(40);
+    normal_ready = first_ready_edge;
+    normal_credit = first_credit_edge;
+
+    // Raise test_mode only while rst_n holds the clk domain
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    wait_cycles(2);
+    test_mode_phase = 1;
+    test_mode = 1;
+    note("test_mode raised during rst_n");
+    wait_cycles(2);
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1;
+    note("rst_n released at 0.50 of the period with test_mode high");
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("core %0d req_ready first high at edge %0d, %0d with test_mode low", c, first_ready_edge[c],
+                     normal_ready[c]));
+      if (normal_ready[c] < 0 || first_ready_edge[c] != normal_ready[c] - 2)
+        fail($sformatf("reset_clk: core %0d req_ready opened at edge %0d in test mode, not 2 edges before %0d", c,
+                       first_ready_edge[c], normal_ready[c]));
+    end
+    for (int t = 0; t < 2; t++) begin
+      note($sformatf("target %0d first response credit at edge %0d, %0d with test_mode low", t, first_credit_edge[t],
+                     normal_credit[t]));
+      if (normal_credit[t] < 0 || first_credit_edge[t] != normal_credit[t] - 2)
+        fail($sformatf("reset_clk: target %0d response credits started at edge %0d in test mode, not 2 edges before %0d",
+                       t, first_credit_edge[t], normal_credit[t]));
+    end
+
+    // Lower test_mode again under rst_n and return to functional operation
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    wait_cycles(2);
+    test_mode = 0;
+    test_mode_phase = 0;
+    note("test_mode lowered during rst_n");
+    wait_cycles(2);
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1;
+    wait_config("after the test-mode release");
   endtask
 
   // Read the error registers that must survive rst_n
