@@ -6,7 +6,7 @@ fulvetta_xbar_place_region,b46f5a0,fulvetta_xbar,global placement,,,,,,,GPL-0301
 fulvetta_xbar_place_b,b46f5a0,fulvetta_xbar,detailed placement,-0.213,-1.746,0.021,not run,not run,482664,SDC e805f2e; wire-length placement; flow of b46f5a0 without its region
 fulvetta_xbar_place_c,40111e9,fulvetta_xbar,global route,-0.009,-0.013,0.028,0,not run,,RTL before b80745f; timing-driven placement; corridor 88% of adjusted tracks
 fulvetta_xbar_place_d,1d61bdf,fulvetta_xbar,global route,1.236,0,-0.026,0,not run,482239,RTL b80745f; ideal clocks; hold at ff; die 2438.92 x 2216.80 um; partition 500.48 x 1082.56 um; corridor 81% of adjusted tracks; 185 supply wires cross the keep-out
-top_synth,b80745f,fulvetta_xbar,synthesis,,,,,,,37595 cells (4 SRAMs) against 17000; ordering point 13845, data crossbar 11853
+top_synth,b80745f,fulvetta_xbar,synthesis,,,,,,,37595 cells (4 SRAMs) against 17000; ordering point 13845 and data crossbar 11853
 port_agent_route,32ba8eb,port_agent,final database and views,0.175,0,0.097,0,0,246028,RTL b80745f; extracted RC; setup at ss and hold at ff; 83 antenna nets after 1383 diodes; 47% utilization; skew 0.859 ns at ss; sign-off FAIL with antenna electrical clocks coverage and mutants pending
 fulvetta_xbar_cts,4e5c85d,fulvetta_xbar,clock tree,0.208,0,0.088,not run,not run,,partition a black box; placement wires; H-tree 52 buffers and 24 taps; partition registers 3.962-3.968 ns and top taps 3.808-4.003 ns at ss; top registers 3.020-4.141 ns; 61 delay cells; 286 hold buffers
 fulvetta_xbar_route_a,0685d28,fulvetta_xbar,global route,-2.267,-84.852,-0.147,0,not run,,partition views read; stopped at the timing gate; scan_en to partitions -2.267 (flow SDC at 12.5 ns); functional worst -0.807 from a 0.516 pF global-route detour; 1789 antenna nets before repair; 36.57% routing use
