@@ -11,6 +11,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# buffer registers on branch nets
+# The tree builder leaves a few registers on the nets that feed its leaf buffers. Those clocked
+# up to 0.45 ns ahead of the mean at ss, with up to 205 ps of slew at tt from the long branch
+# wire. Each such group gets a clock delay buffer of its own, which puts it among the leaves.
+set branch_loads {}
+set feeds_buffers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set name [$net getName]
+  if {![dict exists $feeds_buffers $name]} {
+    set branch 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A"} continue
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
+          set branch 1
+        }
+      }
+    }
+    dict set feeds_buffers $name $branch
+  }
+  if {[dict get $feeds_buffers $name]} {
+    dict lappend branch_loads $name $pin
+  }
+}
+set index 0
+dict for {net pins} $branch_loads {
+  puts "cts: [llength $pins] registers on branch net $net get a delay buffer"
+  insert_buffer -buffer_cell $branch_delay_buffer -load_pins $pins \
+    -buffer_name clkdly_branch_$index -net_name clknet_branch_$index
+  incr index
+}
+
 # legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

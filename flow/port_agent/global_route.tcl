@@ -34,6 +34,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
 
 # repair antennas
+# Release the port nets first, because a pin buffer's input may need a diode. Timing repair is
+# over by now.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  [$bterm getNet] setDoNotTouch 0
+}
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 

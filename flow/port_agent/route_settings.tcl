@@ -5,6 +5,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
 set clock_cluster_diameter 60
+set branch_delay_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 
 # repair
 set setup_margin 0.05
@@ -23,8 +24,8 @@ set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set congestion_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 
-# Repair antennas once here. With five rounds the fourth stalled in the incremental router's
-# congestion search after about 2,900 diodes, so what is left is repaired on the detailed wires.
+# Repair antennas once here. A second round stopped on congestion at the crossbar pins
+# (GRT-0232) after 165 more diodes, so what is left is repaired on the detailed wires.
 set antenna_iterations 1
 set antenna_margin 30
 set route_antenna_margin 10
@@ -36,9 +37,10 @@ set route_hold_limit -0.05
 # detailed route
 set route_end_iteration 64
 
-# Repair no antennas after detailed routing. Diodes placed into the routed rows left the router
-# at 72 violations for over ten minutes, so the nets that are left are only reported.
-set antenna_rounds 0
+# Repair what is left on the detailed wires, in two rounds at most. 759 diodes placed into the
+# routed rows once left the router at 72 violations, so this relies on the few dozen nets that
+# global routing leaves now.
+set antenna_rounds 2
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
