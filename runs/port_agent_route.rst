@@ -316,3 +316,216 @@ The Liberty views were not compared with flat timing of the partition inside
 the top. The top's H-tree latency to the partition's tap is not known yet, so
 the partition's insertion delay has not been balanced against the top. The
 scan chains were not shifted in simulation.
+
+Closing the sign-off items
+--------------------------
+
+The run ``port_agent_closure`` closed the four items that the first sign-off
+left pending. It started from the placement repair stage with the flow of commit 8581981
+(``make build/port_agent/5_2_route.odb``, then ``make port_agent-final
+port_agent-views port_agent-routed-image``), on the same synthesis and
+floorplan. The whole sign-off (``signoff run signoff/port_agent.toml -j 4
+--record --out build/signoff_pa``) then gave SIGNOFF PASS and wrote
+``runs/signoff.csv``. A repeat without ``--record`` (``--out
+build/signoff_pa2``) gave SIGNOFF PASS with 28 checks passing, the record
+check among them. ``signoff/pending`` holds no row for the partition.
+
+Causes
+~~~~~~
+
+Of the 83 antenna nets, 49 ended on a ``buf_2`` output buffer, 45 of them at
+the crossbar pins. Their drivers sit in the upper half of the partition, next
+to the write buffer, and the wire runs up to 840 um down the east side, most of
+it on met4. Against the 0.159 um2 gate of a ``buf_2`` this gave side-area
+ratios up to 8,987. The repair stops at eleven diodes a gate, which lifts the
+limit to about 4,870, so diodes could not repair these nets. The slew miss was
+one of them, with eleven diodes and the long wire on a small placement buffer.
+
+Another 14 nets were crossbar input pins whose first gate was a hold delay
+cell. Hold repair had put the ``dlygate4sd3_1`` on the pin net itself, up to
+44 um from the pin. A pin net has no diffusion inside the partition, so about
+40 um of met4 was enough to pass 400. The remaining nets were long internal
+nets whose detailed wires differed from their global routes, and the flow had
+no repair after detailed routing.
+
+Both clock items came from five registers that the tree builder left on the
+nets that feed its leaf buffers (``clknet_4_7``, ``_12``, ``_13`` and ``_14``
+and the first level below the clock gate of return line 0). They were clocked
+0.37 to 0.47 ns ahead of the mean at ss, and the long branch wire gave two of
+them 205 and 180 ps of slew at tt::
+
+    sink  clk  u_write_buffer.beat_count[0]$_DFFE_PN0P_/CLK  1.960029
+    sink  clk  lane_beat[1]$_DFF_P_/CLK                     1.976281
+    register  u_return_buffer.g_line[0].stored[75]$_DFFE_PP_/CLK  ...  0.205466
+
+Fix
+~~~
+
+* The output ports get ``buf_8`` buffers. Their 0.7425 um2 gate brings the
+  worst ratio on met4 to about 1,900, below the 2,609 that any diffusion on
+  the net allows. Inputs keep ``buf_2``.
+* Every port net except ``clk`` is kept untouched from the port buffers until
+  the antenna repair at global route, so timing repair cannot put a cell
+  between a pin and its buffer. The antenna repair may then add diodes there.
+* After the tree, each group of registers on a branch net gets a
+  ``clkdlybuf4s15_1`` of its own (``insert_buffer -load_pins``), ahead of
+  timing repair. The stage prints each net that it treats.
+* Antennas are repaired once at global route, as before, and in up to two
+  rounds on the detailed wires (ratio margin 10%), each followed by an
+  incremental detailed route.
+
+The clock figures after the tree moved as follows (``4_cts_clock.rpt``,
+placement wires)::
+
+    before:  1.878   2.654 latency   0.776 skew   (ss)
+    after:   2.180   2.654 latency   0.474 skew   (ss)
+
+Global routing left 30 antenna nets on its routes after 660 diodes, against
+82 after 1,383 diodes before. Detailed routing then left 28 nets. The first
+round placed 70 diodes and left one net, the second placed 6 and left none,
+and the router ended with no violation each time::
+
+    [INFO GRT-0015] Inserted 70 diodes.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 6 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    detail route: 0 violations left
+
+Result
+~~~~~~
+
+Figures are from the two sign-off runs. The cell counts come from
+``6_final.v`` and the flow SDC's setup from
+``build/port_agent/reports/6_final_timing.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before (``port_agent_route``)
+     - After (``port_agent_closure``)
+     - Limit
+   * - Antenna nets
+     - 83 after 1,383 diodes
+     - 0 after 736 diodes
+     - 0
+   * - Worst slew at ss
+     - 1.601 ns (``output3021/A``)
+     - 1.285 ns (``place1046/X``)
+     - 1.5 ns
+   * - Port registers from the mean at ss
+     - 0.451 ns, 3 of 961 over
+     - 0.143 ns
+     - 0.3 ns
+   * - Clock-pin slew at tt
+     - 205 ps, 2 of 4,006 over
+     - 106 ps
+     - 150 ps
+   * - Mean clock arrival at ss, tt, ff
+     - 2.428, 1.357, 0.908 ns
+     - 2.426, 1.354, 0.906 ns
+     -
+   * - Register clock skew (sign-off)
+     - 0.633 ns
+     - 0.276 ns
+     -
+   * - Sign-off setup and hold
+     - +1.093 ns, +0.097 ns
+     - +0.889 ns, +0.111 ns
+     - 0
+   * - Cell area, utilization
+     - 237,358 um2, 46.9%
+     - 237,892 um2, 47.0%
+     -
+   * - Wire and vias
+     - 1,096,911 um, 181,287
+     - 1,085,923 um, 179,035
+     -
+   * - Power
+     - 17.30 mW
+     - 17.35 mW
+     -
+   * - Clock and hold cells
+     - 396 ``clkbuf``, 385 ``dlygate``
+     - 390 ``clkbuf``, 5 ``clkdlybuf4s15_1``, 386 ``dlygate``
+     -
+   * - Flow SDC at ss, setup WNS
+     - +0.175 ns
+     - -0.134 ns (``scan_en`` to ``SCE`` only)
+     -
+   * - Verdict
+     - OPEN
+     - PASS
+     -
+
+The worst sign-off setup path moved to ``lane_data[114]`` into return line 3
+(+0.889 ns at ss). The flow's own SDC leaves ``scan_en`` free with 40% of the
+12.5 ns period, and its ``buf_16`` chain to 4,000 scan enables now misses by
+up to 0.134 ns at three ``SCE`` pins. No sign-off mode has that path: ``func`` holds
+``scan_en`` low and ``shift`` runs at 40 ns. The global route stage's gate
+(-0.10 ns) passed at -0.033 ns on the same paths.
+
+The LEF abstract is byte-identical to the one the top was routed against
+(sha256 ``8ee49993...7662``). The three Liberty views have the same 687 pins,
+and their arcs changed with the output buffers and the tree, so the top must
+read them again before its next timing run. The mean clock arrival moved by
+2 ps.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Attempt
+     - Antenna nets
+     - Outcome
+   * - Port nets kept untouched through antenna repair
+     - not known
+     - Stopped at global route: ``ODB-0373`` (a diode on
+       ``xbar_lane0_data[29]``)
+   * - Two antenna rounds at global route
+     - 64 in round 2
+     - 165 more diodes, then ``GRT-0232`` (congestion) more than ten minutes
+       into the stage
+   * - One round at global route, two after detailed routing (kept)
+     - 30, 28, 1, 0
+     - Routed clean
+
+Runtimes
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - Port buffers and repair, detailed placement
+     - 11 and 4
+   * - Clock tree, repair after the tree
+     - 17 and 23
+   * - Global route, repair and antennas
+     - 350
+   * - Detailed route (8 threads), with two antenna rounds
+     - 1,097 (628 for the first route, 140 and 76 for the rounds)
+   * - Fill, final database
+     - 8 and 13
+   * - Extraction, each corner
+     - 9 to 10
+   * - Routed timing report
+     - 24
+   * - Abstract and three Liberty views
+     - 4, 12, 12 and 12
+   * - Sign-off, 4 cores
+     - 758 with ``--record``, 724 without
+
+Not checked
+~~~~~~~~~~~
+
+The top has not read the new Liberty views, so the partition's pins were not
+timed at the top with them. The long met4 runs now end on ``buf_8`` gates
+inside the partition, and the pin nets are short, but the top's own antenna
+check still cannot see into the partition's abstract. Metal density fill was
+not added, as in the first run.

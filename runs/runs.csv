@@ -10,3 +10,6 @@ top_synth,b80745f,fulvetta_xbar,synthesis,,,,,,,37595 cells (4 SRAMs) against 17
 port_agent_route,32ba8eb,port_agent,final database and views,0.175,0,0.097,0,0,246028,RTL b80745f; extracted RC; setup at ss and hold at ff; 83 antenna nets after 1383 diodes; 47% utilization; skew 0.859 ns at ss; sign-off FAIL with antenna electrical clocks coverage and mutants pending
 fulvetta_xbar_cts,4e5c85d,fulvetta_xbar,clock tree,0.208,0,0.088,not run,not run,,partition a black box; placement wires; H-tree 52 buffers and 24 taps; partition registers 3.962-3.968 ns and top taps 3.808-4.003 ns at ss; top registers 3.020-4.141 ns; 61 delay cells; 286 hold buffers
 fulvetta_xbar_route_a,0685d28,fulvetta_xbar,global route,-2.267,-84.852,-0.147,0,not run,,partition views read; stopped at the timing gate; scan_en to partitions -2.267 (flow SDC at 12.5 ns); functional worst -0.807 from a 0.516 pF global-route detour; 1789 antenna nets before repair; 36.57% routing use
+port_agent_closure_a,8581981,port_agent,global route,,,,0,not run,,flow of 8581981 with the port nets still untouched at antenna repair; stopped by ODB-0373 (diode on xbar_lane0_data[29])
+port_agent_closure_b,8581981,port_agent,global route,,,,GRT-0232,not run,,flow of 8581981 with two antenna rounds at global route; round 2 found 64 violations and added 165 diodes; incremental route stopped on congestion over 10 min into the stage
+port_agent_closure,8581981,port_agent,final database and views,-0.134,-0.371,0.111,0,0,246563,RTL b80745f; extracted RC; setup at ss (flow SDC; only scan_en to SCE; sign-off +0.889) and hold at ff; 0 antenna nets after 736 diodes; port skew 0.143 ns at ss; clock slew 106 ps at tt; LEF unchanged; sign-off PASS
