@@ -20,3 +20,6 @@ port_agent_mutants_d,45fced3,port_agent,none,,,,,,,SIGNOFF ERROR; a trial tb/pen
 fulvetta_xbar_mutants_c,45fced3,fulvetta_xbar,bench,,,,,,,SIGNOFF FAIL; run test=wb_order fails on the RTL as at port_agent_mutants_c; coverage and mutants not judged; 1996 beats per kcycle; snoop and return latency 8
 fulvetta_xbar_ci_coverage,45fced3,fulvetta_xbar,bench and coverage,,,,,,,command of the CI coverage step with --out build/verif/ci_coverage; 109 s; SIGNOFF FAIL on test=wb_order
 fulvetta_xbar_ci_step,45fced3,fulvetta_xbar,bench and coverage,,,,,,,copy of the CI coverage step with the step summary of scripts/ci.sh before its commit; 117 s; the summary named the step as failed
+port_agent_closure_a,8581981,port_agent,global route,,,,0,not run,,flow of 8581981 with the port nets still untouched at antenna repair; stopped by ODB-0373 (diode on xbar_lane0_data[29])
+port_agent_closure_b,8581981,port_agent,global route,,,,GRT-0232,not run,,flow of 8581981 with two antenna rounds at global route; round 2 found 64 violations and added 165 diodes; incremental route stopped on congestion over 10 min into the stage
+port_agent_closure,8581981,port_agent,final database and views,-0.134,-0.371,0.111,0,0,246563,RTL b80745f; extracted RC; setup at ss (flow SDC; only scan_en to SCE; sign-off +0.889) and hold at ff; 0 antenna nets after 736 diodes; port skew 0.143 ns at ss; clock slew 106 ps at tt; LEF unchanged; sign-off PASS
