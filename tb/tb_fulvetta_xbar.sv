@@ -1918,6 +1918,106 @@ module tb_fulvetta_xbar;
     end
     stop_traffic();
     wait_idle("reset_apb");
+    counting_start_after_presetn();
+  endtask
+
+  // Cycles of core 0's write beats while a boundary trial records them
+  bit record_wdat = 0;
+  longint wdat_fire_cycles [$];
+
+  always @(posedge clk)
+    if (record_wdat && core_wdat_valid[0] && core_wdat_ready[0])
+      wdat_fire_cycles.push_back(cycle);
+
+  // One trial: a WriteBack whose four beats each carry a single error, with
+  // presetn released a given number of cycles after the eviction. Narrow the
+  // first beat offset (from the release) that the counters can still see.
+  task automatic counting_trial(bit in_test_mode, int delay, inout int lowest, inout int highest);
+    longint line;
+    longint release_cycle;
+    logic [31:0] count;
+    int counted;
+    line = TARGET0_LINES + 64'h5000 + longint'(delay) + (in_test_mode ? 64'h100 : 64'h0);
+    push_command(0, CMD_WRITE, line);
+    wait_idle("boundary line");
+    @(posedge clk);
+    #(period_ns * 0.3);
+    presetn = 0;
+    if (in_test_mode) begin
+      test_mode_phase = 1;
+      test_mode = 1;
+    end
+    wait_cycles(4);
+    wdat_fire_cycles.delete();
+    record_wdat = 1;
+    wdat_inject_count[0] = 4;
+    wdat_inject_bits[0] = 1;
+    push_command(0, CMD_EVICT, line);
+    wait_cycles(delay);
+    #(period_ns * 0.5);
+    presetn = 1;
+    release_cycle = cycle;
+    wait_idle("boundary WriteBack");
+    record_wdat = 0;
+    wait_status_copy();
+    apb_read(REG_CORR_COUNT, count);
+
+    // Lower test_mode again under presetn
+    if (in_test_mode) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      presetn = 0;
+      wait_cycles(4);
+      test_mode = 0;
+      test_mode_phase = 0;
+      #(period_ns * 0.5);
+      presetn = 1;
+      wait_cycles(4);
+    end
+    if (wdat_fire_cycles.size() != 4)
+      fail($sformatf("reset_apb: %0d write beats recorded in a boundary trial, not 4", wdat_fire_cycles.size()));
+    counted = int'(count);
+    if (counted > 4)
+      fail($sformatf("reset_apb: CORR_COUNT reads %0d after four single errors", counted));
+
+    // The counted beats are the last ones, from the boundary on
+    if (counted < 4)
+      lowest = max_int(lowest, int'(wdat_fire_cycles[3 - counted] - release_cycle) + 1);
+    if (counted > 0)
+      highest = min_int(highest, int'(wdat_fire_cycles[4 - counted] - release_cycle));
+    note($sformatf("test_mode %0d, release %0d cycles after the eviction: beats at %0d to %0d from the release, %0d counted",
+                   in_test_mode, delay, wdat_fire_cycles[0] - release_cycle, wdat_fire_cycles[3] - release_cycle,
+                   counted));
+  endtask
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  // The error counters leave reset through their own two-stage synchronizer.
+  // In test mode it is passed, so the first counted beat moves exactly 2
+  // cycles earlier against the release of presetn.
+  task automatic counting_start_after_presetn();
+    int lowest [2];
+    int highest [2];
+    note("reset_apb: the error counters start 2 cycles earlier after presetn with test_mode high");
+    for (int mode = 0; mode < 2; mode++) begin
+      lowest[mode] = -1000;
+      highest[mode] = 1000;
+      for (int delay = 0; delay < 24; delay++)
+        counting_trial(mode == 1, delay, lowest[mode], highest[mode]);
+      note($sformatf("test_mode %0d: the first counted beat lies %0d to %0d cycles from the release", mode,
+                     lowest[mode], highest[mode]));
+      if (lowest[mode] != highest[mode])
+        fail($sformatf("reset_apb: the trials with test_mode %0d did not fix one first counted beat", mode));
+    end
+    if (lowest[1] != lowest[0] - 2)
+      fail($sformatf("reset_apb: with test_mode high the first counted beat is at %0d, not 2 cycles before %0d",
+                     lowest[1], lowest[0]));
   endtask
 
   // ---------------------------------------------------------------------
