@@ -647,7 +647,9 @@ credits, the tag tables' busy state and the clock-domain copy of the
 configuration. While it is asserted, every ``clk``-domain port refuses
 transfers: ``ready``, ``valid`` and credit outputs are low. They stay low for
 at least the first 2 cycles after ``rst_n`` rises, while the two-stage reset
-synchronizers release. The ports take transfers again within 8 cycles, and the
+synchronizers release. With ``test_mode`` high the synchronizers are passed, and
+every port opens exactly 2 cycles earlier than with it low. The ports take
+transfers again within 8 cycles, and the
 ordering point grants
 nothing until the configuration has been copied again from the register block,
 which takes at most 16 ``pclk`` cycles. A request that arrives in the first
@@ -668,7 +670,10 @@ the address window and slot table in use do not change. Only when ``rst_n`` has
 also cleared the copy do the configuration registers take their reset values,
 which are then copied to the ``clk`` domain. Traffic continues throughout. The
 error status, counters and error records are cleared in both domains, and
-``IRQ_ENABLE`` returns to its reset value.
+``IRQ_ENABLE`` returns to its reset value. In the ``clk`` domain they leave
+reset through their own two-stage synchronizer, so error events of the first 2
+``clk`` cycles after ``presetn`` rises are not counted. With ``test_mode`` high
+the synchronizer is passed and counting starts 2 cycles earlier.
 
 Registers
 ---------

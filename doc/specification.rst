@@ -1104,12 +1104,21 @@ Testbench runs
      - ``rst_n`` alone in mid-traffic with reads and WriteBacks outstanding,
        a remapped window, and a read to the remapped range in the first cycle
        after release. No core receives another address's data and no credit
-       count exceeds its depth
+       count exceeds its depth. At the end ``rst_n`` is released from idle
+       once with ``test_mode`` low and once with it high, and every
+       ``core<i>_req_ready`` and each target's first response credit must
+       come exactly 2 edges earlier in test mode
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, at each phase of a handshake. A line
        mapped to target 1 by a non-reset window is written back, and read
        after the reset from target 1. An APB read in the first ``pclk`` cycle
-       after release returns the programmed window
+       after release returns the programmed window. At the end a WriteBack
+       whose four ``wdat`` beats each carry a single error is sent while
+       ``presetn`` is low, with the release swept from 0 to 23 cycles after
+       the eviction, once with ``test_mode`` low and once with it high.
+       ``CORR_COUNT`` gives the first counted beat's offset from the release,
+       which each sweep must fix to one cycle, and which must be exactly 2
+       cycles earlier in test mode
    * - ``errors``
      - Single and double errors on ``core<i>_wdat``, Dirty ``srsp`` data,
        ``tgt<t>_rsp`` beats and a tag entry (``ERR_INJECT``). Poisoned beats
@@ -1121,6 +1130,20 @@ Testbench runs
    * - ``wrr``
      - ``SLOT_TABLE`` weights and order for requests that arrive in the same
        cycle, and a port with no entry that is never granted
+
+In every run the testbench fails at once if ``scan_en`` or ``test_mode``
+leaves 0, because the flow times both as static in functional operation. The
+test-mode releases of ``reset_clk`` and ``reset_apb`` are the only exceptions,
+for ``test_mode`` alone, which rises and falls only while ``rst_n`` or
+``presetn`` is low.
+
+The port agent has a bench of its own, ``tb/tb_port_agent.sv``, which drives
+the partition's pins directly. It models the core and the center and checks
+every request on ``xbar_req`` against the request that the core sent with the
+same ID (opcode, line, slot kind, all four beats in for a WriteBack), and that
+none leaves twice or without a request credit. It also checks the outbound
+write beats, retires and responses. It is run by hand with ``+seed=1`` to
+``+seed=3`` and is not yet listed in the partition's sign-off configuration.
 
 Models and other checks
 ^^^^^^^^^^^^^^^^^^^^^^^
