@@ -332,3 +332,292 @@ with ``--out build/verif/ci_coverage``) and fails on ``test=wb_order``. CI now
 closes with a summary of every step, its result and its time. A copy of the step
 with that summary (run ``fulvetta_xbar_ci_step``, ``--out build/verif/ci_try``)
 printed ``ci:   coverage FAILED after 117 s``. CI as a whole was not run here.
+
+Last survivors after the write-data buffer fix
+----------------------------------------------
+
+With the write-data buffer fixed (8ac9410), both levels passed coverage and
+mutants again and left four survivors: ``agent_request_queue.sv:84`` at the
+agent, and ``ordering_point.sv:414`` twice and ``reset_sync.sv:22`` at the
+top. This round adds three checks to the top's bench, a bench of the port
+agent alone, and one statement each on resets in *Fulvetta-XBAR ports and
+registers* (section "Resets"). The RTL was not changed.
+
+Runs
+^^^^
+
+Each level was run with its own output folder, on 4 cores:
+
+.. code-block:: sh
+
+   signoff run signoff/port_agent.toml --only design,bench,coverage,mutants -j 4 --out build/verif/final_pa_mut
+   signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage,mutants -j 4 --out build/verif/final_top_mut
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 50
+
+   * - Run (``runs.csv``)
+     - Commit
+     - Output
+     - Result
+   * - ``port_agent_mutants_e``
+     - 3b59fda
+     - ``fix_pa_mut``
+     - Coverage and mutants pass, 1 survivor, 3 min 46 s
+   * - ``fulvetta_xbar_mutants_d``
+     - 3b59fda
+     - ``fix_top_mut``
+     - Coverage and mutants pass, 3 survivors, 4 min 34 s
+   * - ``port_agent_mutants_f``
+     - 06dce32
+     - ``tm_pa_mut``
+     - Coverage and mutants pass, 1 survivor, 5 min 54 s
+   * - ``fulvetta_xbar_mutants_e``
+     - 06dce32
+     - ``tm_top_mut``
+     - Coverage and mutants pass, 3 survivors, 11 min 58 s
+   * - ``port_agent_mutants_g``
+     - 44ea86b
+     - ``final_pa_mut``
+     - Coverage and mutants pass, 1 survivor, 3 min 31 s
+   * - ``fulvetta_xbar_mutants_f``
+     - 44ea86b
+     - ``final_top_mut``
+     - Coverage and mutants pass, 2 survivors, 9 min 12 s
+
+Commit 06dce32 holds the ``scan_en`` and ``test_mode`` monitor and the
+test-mode release of ``reset_clk``, and 44ea86b adds the counting sweep of
+``reset_apb``. Both levels drew the same mutants in every run. The times of
+the two runs at 3b59fda are taken from their reports.
+
+.. list-table:: Caught mutants
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - 3b59fda
+     - 44ea86b
+     - Bar
+   * - ``port_agent``
+     - All (30)
+     - 30 (1 proved equivalent)
+     - 30 (1 proved equivalent)
+     - 26
+   * - ``port_agent``
+     - Control (20)
+     - 19
+     - 19
+     - 14
+   * - ``fulvetta_xbar``
+     - All (30)
+     - 30
+     - 30
+     - 26
+   * - ``fulvetta_xbar``
+     - Control (20)
+     - 17
+     - 18
+     - 14
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Level
+     - Place and change
+     - 3b59fda
+     - 44ea86b
+   * - Agent
+     - ``agent_request_queue.sv:84``, ``send`` inverted as the load of
+       ``xbar_req_id`` (mutant 98)
+     - Survived
+     - Survived in the sign-off run, caught by ``tb/tb_port_agent.sv``,
+       which the sign-off does not run yet
+   * - Top
+     - ``ordering_point.sv:414``, ``move[0]`` stuck at 0 as the load of
+       ``wait_id`` (mutant 94)
+     - Survived
+     - Survived, reaches no pin
+   * - Top
+     - ``ordering_point.sv:414``, ``move[2]`` stuck at 1 as the load of
+       ``wait_id`` (mutant 105)
+     - Survived
+     - Survived, reaches no pin
+   * - Top
+     - ``reset_sync.sv:22``, ``test_mode`` stuck at 1 in
+       ``u_reset_sync_status`` (mutant 103)
+     - Survived
+     - Caught by ``test=reset_apb``
+
+Mutant 103 is the synchronizer that releases ``status_rst_n`` from
+``presetn``, not a partition's synchronizer. Its change names
+``u_port0.u_reset_sync.test_mode`` only because every ``test_mode`` input is
+one net after flattening. The mutated netlist selects ``presetn`` in that
+multiplexer, and the logic it names, ``u_config_sync.u_copy_request_sync.rst_n``,
+is ``status_rst_n``. A bypassed ``rst_n`` synchronizer would already fail the
+check that every ``clk``-domain output stays low for the 2 cycles after
+``rst_n`` rises.
+
+New checks
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Run
+     - Stimulus and check
+     - Mutant
+   * - every run
+     - ``scan_en`` and ``test_mode`` are driven by the bench, and a change of
+       either to anything but 0 fails the run at once (``BENCH FAIL scan_en
+       left 0 in a functional run``). The test-mode releases below are the
+       only exceptions, for ``test_mode`` alone, which rises and falls only
+       while a reset pin is low
+     - None, it guards the flow's three-period timing of both pins
+   * - ``reset_clk``
+     - ``rst_n`` is released from idle at half a period, once with
+       ``test_mode`` low and once high. Every ``core<i>_req_ready`` and each
+       target's first response credit must come exactly 2 edges earlier in
+       test mode (edge 2 against edge 4 on the RTL)
+     - None drawn. It shows that test mode passes the ``rst_n``
+       synchronizers
+   * - ``reset_apb``
+     - While ``presetn`` is low, core 0 evicts a line whose four ``wdat``
+       beats each carry a single error, and ``presetn`` is released 0 to 23
+       cycles after the eviction. ``CORR_COUNT`` then tells how many of the
+       beats, whose transfer cycles are recorded at the pin, were counted.
+       Each sweep of 24 trials must fix the first counted beat to one
+       offset from the release, and with ``test_mode`` high it must be
+       exactly 2 cycles earlier
+     - 103, whose counters start at the release in both sweeps
+   * - ``tb/tb_port_agent.sv``
+     - The partition alone, with a core and a center modelled from
+       *Port agent partition interface*. 2,000 random reads and WriteBacks
+       (opcodes 0 to 3, random IDs). Every request on ``xbar_req`` must carry
+       the ID of a request that the core sent and that has not left yet,
+       with that request's opcode and line, a slot of the right kind that
+       the center does not hold, all four beats in for a WriteBack, and a
+       request credit. Write beats, retires, responses, snoop credits and
+       the error pulses are checked as well
+     - 98, whose ID register holds the previous entry's ID
+
+The reset sweep needs no latency from a pin to the counters. The first
+counted beat lies at -1 cycles from the release with ``test_mode`` low and at
+-3 with it high on the RTL:
+
+.. code-block:: text
+
+   [7378] test_mode 0: the first counted beat lies -1 to -1 cycles from the release
+   [12951] test_mode 1: the first counted beat lies -3 to -3 cycles from the release
+
+Each new check was seen to fail once, on builds under ``build/verif`` that
+were not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bad input
+     - Result
+   * - Bench copy that forces ``scan_en`` high for one ``clk`` cycle at
+       20 us (``test=workload``)
+     - ``BENCH FAIL scan_en left 0 in a functional run (cycle 1600)``
+   * - Copy of ``reset_sync`` that ignores ``test_mode`` (``test=reset_clk``)
+     - ``BENCH FAIL reset_clk: core 0 req_ready opened at edge 4 in test
+       mode, not 2 edges before 4 (cycle 4164)``
+   * - The same copy (``test=reset_apb``)
+     - ``BENCH FAIL reset_apb: with test_mode high the first counted beat is
+       at -1, not 2 cycles before -1 (cycle 12951)``
+   * - Mutant 103 on the mutants level's netlist (``test=reset_apb``)
+     - ``BENCH FAIL reset_apb: with test_mode high the first counted beat is
+       at -3, not 2 cycles before -3 (cycle 12564)``. Mutants 94 and 105
+       and the unmutated netlist pass
+   * - Mutant 98 on the partition's mutant netlist
+       (``tb/tb_port_agent.sv``, seeds 1 to 3)
+     - ``BENCH FAIL the request with ID 157 left on xbar_req a second time
+       (cycle 19)``, and for seed 3 ``xbar_req carries ID 0, which no
+       outstanding request has``. The unmutated netlist and the RTL pass
+
+Alone, the partition's bench catches 29 of the 50 mutants drawn at that level.
+
+Survivors
+^^^^^^^^^
+
+The sign-off's rules for a bench (``signoff help function``, section
+"design") say that it does not reach inside ``dut``. A monitor on
+``tb_fulvetta_xbar.dut.u_port<p>.xbar_*`` and a read of the tag SRAM model's
+array by hierarchical reference would both break that rule, so neither was
+written.
+
+``agent_request_queue.sv:84`` (mutant 98)
+   The partition's own bench sees ``xbar_req_id`` at the partition's pins and
+   catches it. The sign-off runs that bench only once it is listed as an
+   ``[[extra_bench]]`` of ``signoff/port_agent.toml``, with ``top =
+   "tb_port_agent"``, the files ``tb/tb_fulvetta_pkg.sv`` and
+   ``tb/tb_port_agent.sv`` and the plusargs ``+seed=1`` to ``+seed=3``. That
+   file was not changed here, so the partition's sign-off still lists the
+   mutant as a survivor. An extra bench does not count at a release.
+
+``ordering_point.sv:414`` (mutants 94 and 105)
+   The specification defines the stored ID (bits 36:29 of the tag entry, the
+   core's request ID from ``xbar_req_id``), so a definition is not what is
+   missing. The field is written into the tag SRAMs and read back only into
+   the entry check, whose check byte covers the same wrong ID, and no pin
+   shows it. Neither the top's bench nor an extra bench of the top may look
+   inside ``dut``, so these two stay as survivors within the bar.
+
+Coverage and bench figures
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3b59fda
+     - 44ea86b
+     - Required
+   * - ``port_agent`` lines
+     - 100% (491 of 491)
+     - 100% (491 of 491)
+     - 90%
+   * - ``port_agent`` branches
+     - 98.97% (193 of 195)
+     - 99.49% (194 of 195)
+     - 90%
+   * - ``fulvetta_xbar`` lines
+     - 100% (1,316 of 1,316)
+     - 100% (1,316 of 1,316)
+     - 90%
+   * - ``fulvetta_xbar`` branches
+     - 98.81% (500 of 506)
+     - 99.01% (501 of 506)
+     - 90%
+   * - Sustained beats per 1,000 cycles
+     - 1,996
+     - 1,996
+     - 1,995 or more
+   * - Snoop latency, cycles
+     - 8
+     - 8
+     - 10 or less
+   * - Return latency, cycles
+     - 8
+     - 8
+     - 10 or less
+   * - ``rtl_simulation_s`` (``port_agent``, ``fulvetta_xbar``)
+     - 2.8, 3.0
+     - 3.1, 2.2
+     - under 40
+
+The branch that the test-mode releases add is the ``test_mode`` arm of
+``reset_sync.sv:22``.
+
+Not run
+^^^^^^^
+
+Gate simulation was not run. It repeats every run on the netlists, so the
+test-mode releases will also drive ``test_mode`` into the scan-inserted
+netlist there. CI was not run. The partition's bench was run by hand with
+Verilator, not by the sign-off, as described above.
