@@ -23,3 +23,10 @@ fulvetta_xbar_ci_step,45fced3,fulvetta_xbar,bench and coverage,,,,,,,copy of the
 port_agent_closure_a,8581981,port_agent,global route,,,,0,not run,,flow of 8581981 with the port nets still untouched at antenna repair; stopped by ODB-0373 (diode on xbar_lane0_data[29])
 port_agent_closure_b,8581981,port_agent,global route,,,,GRT-0232,not run,,flow of 8581981 with two antenna rounds at global route; round 2 found 64 violations and added 165 diodes; incremental route stopped on congestion over 10 min into the stage
 port_agent_closure,8581981,port_agent,final database and views,-0.134,-0.371,0.111,0,0,246563,RTL b80745f; extracted RC; setup at ss (flow SDC; only scan_en to SCE; sign-off +0.889) and hold at ff; 0 antenna nets after 736 diodes; port skew 0.143 ns at ss; clock slew 106 ps at tt; LEF unchanged; sign-off PASS
+port_agent_mutants_e,3b59fda,port_agent,bench coverage and mutants,,,,,,,--out build/verif/fix_pa_mut; mutants 30 of 30 (1 proved equivalent) and 19 of 20; survivor agent_request_queue.sv:84; lines 100% branches 98.97%; 1996 beats per kcycle; latencies 8
+fulvetta_xbar_mutants_d,3b59fda,fulvetta_xbar,bench coverage and mutants,,,,,,,--out build/verif/fix_top_mut; mutants 30 of 30 and 17 of 20; survivors ordering_point.sv:414 (two) and reset_sync.sv:22 (u_reset_sync_status); lines 100% branches 98.81%; 1996 beats per kcycle; latencies 8
+port_agent_mutants_f,06dce32,port_agent,bench coverage and mutants,,,,,,,--out build/verif/tm_pa_mut; scan and test-mode monitor and rst_n test-mode release; 30 of 30 and 19 of 20; survivor agent_request_queue.sv:84; branches 99.49%; 1996; latencies 8
+fulvetta_xbar_mutants_e,06dce32,fulvetta_xbar,bench coverage and mutants,,,,,,,--out build/verif/tm_top_mut; 30 of 30 and 17 of 20; survivors ordering_point.sv:414 (two) and reset_sync.sv:22; branches 99.01%; 1996; latencies 8
+port_agent_mutants_g,44ea86b,port_agent,bench coverage and mutants,,,,,,,--out build/verif/final_pa_mut; 30 of 30 and 19 of 20; survivor agent_request_queue.sv:84 (caught by tb/tb_port_agent.sv run by hand); lines 100% branches 99.49%; 1996; latencies 8
+fulvetta_xbar_mutants_f,44ea86b,fulvetta_xbar,bench coverage and mutants,,,,,,,--out build/verif/final_top_mut; 30 of 30 and 18 of 20; reset_sync.sv:22 caught by test=reset_apb; survivors ordering_point.sv:414 (two; the stored ID reaches no pin); lines 100% branches 99.01%; 1996; latencies 8
+port_agent_mutants_h,895720c,port_agent,bench coverage and mutants,,,,,,,--out build/verif/extra_pa_mut with tb_port_agent as an extra bench (seeds 1 to 3); 30 of 30 and 20 of 20; no survivor; by the top's bench alone 100% and 95%; lines 100% branches 99.49%; 1996; latencies 8

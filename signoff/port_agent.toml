@@ -12,6 +12,13 @@ gds = "build/port_agent/6_final.gds"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+# The partition's own bench drives its pins and checks every request on xbar_req against the
+# request that the core sent with that ID, which the top's pins cannot show.
+[[extra_bench]]
+top = "tb_port_agent"
+files = ["tb/tb_fulvetta_pkg.sv", "tb/tb_port_agent.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/port_agent_func.sdc"]

@@ -39,16 +39,17 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
-# size the outline
+# report the expected utilization of the fixed outline
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set outline_area [expr {$cell_area * $later_growth / $final_utilization}]
-set die_width [expr {ceil(sqrt($outline_area / $outline_aspect) / (2 * $site_width)) * 2 * $site_width}]
-set die_height [expr {ceil($die_width * $outline_aspect / (2 * $row_height)) * 2 * $row_height}]
-puts [format "floorplan: %.0f um2 of cells after scan, outline %.2f x %.2f um" $cell_area $die_width $die_height]
+set die_width $outline_width
+set die_height $outline_height
+puts [format "floorplan: %.0f um2 of cells after scan, outline %.2f x %.2f um, %.1f%% expected at the end against %.0f%%" \
+  $cell_area $die_width $die_height [expr {100.0 * $cell_area * $later_growth / ($die_width * $die_height)}] \
+  [expr {100.0 * $final_utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

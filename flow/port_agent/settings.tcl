@@ -6,15 +6,14 @@ source $flow_dir/../common/platform.tcl
 source $flow_dir/../common/checks.tcl
 
 # floorplan
-# The outline is sized for 50% utilization at the end of the flow. Over the scan netlist the
-# flow adds about 3% of taps, 7% of placement repair and 18% of tree, hold and routing repair,
-# so 1.30 in all, which leaves about 42% after placement.
+# The outline was sized for 50% utilization at the end of the flow, from the scan netlist of RTL
+# b80745f and a growth of 1.30 over it (about 3% of taps, 7% of placement repair and 18% of tree,
+# hold and routing repair), in the shape of 436 x 940 um. The top is floorplanned around it, so
+# it now stays fixed, and the final utilization is checked against 50% on the routed partition.
 set final_utilization 0.50
 set later_growth 1.30
-
-# Keep the shape of 436 x 940 um, because the height sets the die and the inner edge must hold
-# the crossbar pins on its lower half.
-set outline_aspect [expr {940.0 / 436.0}]
+set outline_width 500.48
+set outline_height 1082.56
 set core_margin_x [expr {12 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
