@@ -69,25 +69,35 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_before_repair.rpt "global route, before repair"
 
-# repair slew and capacitance on the routes
-# The routes read far worse than the placement wires that the tree's repair saw (3,591 slew misses
-# at first), because long nets detour around the partitions and SRAMs. Repair runs on the routes'
-# own parasitics, with the router outside incremental mode, since an incremental router routes
-# every touched net again after each move and took over 16 minutes in the first pass. The moved
-# and new nets are routed afterwards by one incremental round around detailed_placement.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
-report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_design.rpt "global route, after slew and capacitance repair"
-
-# repair setup, then hold, on the routes
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt
+# repair on the routes' parasitics
+# The routes read far worse than the placement wires that the tree's repair saw (3,869 slew misses
+# at first), because long nets detour around the partitions and SRAMs. With the routes as the
+# parasitics source, every repeater sends the router over the whole grid again, and repair_design
+# had not finished its first pass after 16 minutes. The routes' parasitics are therefore written
+# out (one file a corner) and read back over placement estimates, so that the repairs see the
+# routed wires of every net they do not touch, and placement wires for the nets they make. The
+# incremental route starts first, so that the router records every net the repairs create. A
+# second round sees the routes of the first round's repairs and of the moved cells.
+set route_repair_rounds 2
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  set spef_base $::env(TOP_BUILD)/5_1_grt_routes_$round
+  estimate_parasitics -global_routing -spef_file $spef_base.spef
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_base}_$corner.spef
+  }
+  if {$round == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  lassign [worst_slacks] setup hold
+  puts [format "global route: repair round %d, setup %.3f ns, hold %.3f ns" $round $setup $hold]
+}
 
 # count antennas on the global routes
 # They are repaired on the detailed wires. Diodes put in here crowded the incremental router.
@@ -99,9 +109,10 @@ report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_timing.rpt "after global r
 
 # gate detailed routing
 # global_route stops with an error on overflow, so only timing is left to judge here.
-# Keep the routed database of a stopped run, so that its paths and wires can be read.
+# Keep the routed database and guides of a stopped run, so that its paths and wires can be read.
 lassign [worst_slacks] setup hold
 if {$setup < $route_setup_limit || $hold < $route_hold_limit} {
+  write_guides $::env(TOP_BUILD)/5_1_grt_stopped.guide
   write_db $::env(TOP_BUILD)/5_1_grt_stopped.odb
   error [format "timing too far off for detailed routing (setup %.3f ns, hold %.3f ns)" $setup $hold]
 }
