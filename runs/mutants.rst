@@ -621,3 +621,31 @@ Gate simulation was not run. It repeats every run on the netlists, so the
 test-mode releases will also drive ``test_mode`` into the scan-inserted
 netlist there. CI was not run. The partition's bench was run by hand with
 Verilator, not by the sign-off, as described above.
+
+The partition's own bench in the sign-off
+-----------------------------------------
+
+``signoff/port_agent.toml`` now lists ``tb/tb_port_agent.sv`` as an
+``[[extra_bench]]`` with seeds 1 to 3, so the partition's sign-off runs it
+beside the top's bench::
+
+   signoff run signoff/port_agent.toml --only design,bench,coverage,mutants -j 4 --out build/verif/extra_pa_mut
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``runs.csv``)
+     - Commit
+     - Mutants, all
+     - Mutants, control
+     - Lines, branches
+   * - ``port_agent_mutants_h``
+     - 895720c
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - 100%, 99.49%
+
+``agent_request_queue.sv:84`` is caught there. The sign-off also reports the
+figures of the top's bench alone, which are what bind at a release: 100% of
+all mutants and 95% of the control mutants, with the same survivor. The two
+``ordering_point.sv:414`` mutants at the top remain, as argued above.
