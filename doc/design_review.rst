@@ -119,8 +119,11 @@ no error and no overflow.
      - Orientation chosen from the pin edges, 40 um channels on every pin edge,
        table 1 at least 40 um below the keep-out.
      - ``fulvetta_xbar-groute`` and the top detailed route with no
-       unreachable ``u_tagram*`` pin, ``scripts/check_floorplan.py``
-     - Open
+       unreachable ``u_tagram*`` pin, ``scripts/check_floorplan.py``. The
+       detailed route of *Top routing, GDS and sign-off* found access points
+       for every macro pin (``#macroNoAp = 0``) and ended its first route
+       with no violations
+     - Passed
    * - R12
      - A read waits for all snoop answers, so a fast target and a slow core
        gave 11 cycles of return latency. Held snoop credits also limited the
