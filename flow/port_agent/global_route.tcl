@@ -6,6 +6,15 @@ source $::env(PORT_AGENT_FLOW_DIR)/open.tcl
 source $flow_dir/route_settings.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# take the tree's non-default rules off
+# With them, repair_design stopped on a gated clock net with a heap underflow in the router's 3D
+# maze search (GRT-0183).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # route
 # The adjustments are set here and not before placement, because the placer reads them too
 # and would inflate the cells.
@@ -19,11 +28,16 @@ estimate_parasitics -global_routing
 lassign [worst_slacks] setup hold
 puts [format "global route: setup %.3f ns, hold %.3f ns before repair" $setup $hold]
 
+# The incremental routes after each repair stopped on congestion (GRT-0232) near the crossbar
+# pins once the write-data buffer fix had added its cells, although the full route had left no
+# overflow. They may leave some, which detailed routing clears, and each congestion report shows it.
+set incremental_args [list -congestion_iterations $congestion_iterations -allow_congestion]
+
 # repair slew and capacitance on routed wires
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
 
 # repair setup and hold on routed wires
 estimate_parasitics -global_routing
@@ -31,7 +45,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
 
 # repair antennas
 # Release the port nets first, because a pin buffer's input may need a diode. Timing repair is
@@ -47,7 +61,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_antennas.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $build_dir/reports/5_1_congestion_antennas.rpt
 check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
 
 # report

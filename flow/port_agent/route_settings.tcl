@@ -19,8 +19,10 @@ set cap_margin 30
 
 # global route
 # Heavier adjustments on the lower layers leave the detailed router room at pins. met4 also
-# carries the supply straps.
-set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+# carries the supply straps. With met1 at 0.6 and met3 at 0.2, the horizontal layers ran one
+# track short in a few cells beside the crossbar pins once the write-data buffer fix had added
+# its cells, and antenna repair stopped there (GRT-0232).
+set layer_adjustments {met1 0.5 met2 0.45 met3 0.1 met4 0.15}
 set congestion_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 
