@@ -26,7 +26,7 @@ TOP_STAGE = $(TOP_ENV) flow/common/run_stage.sh $(TOP_BUILD)
 
 .PHONY: fulvetta_xbar fulvetta_xbar-synth fulvetta_xbar-floorplan fulvetta_xbar-pins \
 	fulvetta_xbar-pdn fulvetta_xbar-place fulvetta_xbar-scan fulvetta_xbar-htree fulvetta_xbar-cts fulvetta_xbar-groute-final fulvetta_xbar-route \
-	fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
+	fulvetta_xbar-final fulvetta_xbar-eco fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
 	fulvetta_xbar-image fulvetta_xbar-check fulvetta_xbar-check-fail fulvetta_xbar-flow-checks-fail fulvetta_xbar-clean top-stamp-force
 
 fulvetta_xbar: fulvetta_xbar-timing fulvetta_xbar-groute fulvetta_xbar-image
@@ -56,6 +56,7 @@ $(eval $(call top_stamp,cts,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(
 $(eval $(call top_stamp,cts_repair,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(TOP_DIR)/cts_repair.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,global_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(TOP_DIR)/global_route.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,detail_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/detail_route.tcl))
+$(eval $(call top_stamp,eco,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,fill,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/fill.tcl))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,routed_image,$(TOP_DIR)/routed_image.py))
@@ -126,6 +127,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/global_rout
 # The detailed router scales well, so it alone gets 8 threads.
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_route.md5
 	THREADS=8 $(TOP_STAGE) 5_2_detail_route $(TOP_DIR)/detail_route.tcl
+
+# Repair on the extracted wires, then route the changed nets again. The stage stands apart from
+# the chain to GDS until it has run on the top.
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
+	THREADS=8 $(TOP_STAGE) 5_2_eco $(TOP_DIR)/eco.tcl
 
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
@@ -245,6 +251,7 @@ fulvetta_xbar-htree: $(TOP_BUILD)/4_1_htree.odb
 fulvetta_xbar-cts: $(TOP_BUILD)/4_cts.odb
 fulvetta_xbar-groute-final: $(TOP_BUILD)/5_1_grt.odb
 fulvetta_xbar-route: $(TOP_BUILD)/5_2_route.odb
+fulvetta_xbar-eco: $(TOP_BUILD)/5_2_eco.odb
 fulvetta_xbar-final: $(TOP_BUILD)/6_final.odb $(TOP_ANTENNA_LEFS)
 fulvetta_xbar-gds: $(TOP_BUILD)/6_final.gds
 fulvetta_xbar-routed-image: doc/images/fulvetta_xbar_routed.png

@@ -1,0 +1,119 @@
+# Fulvetta-XBAR top repair on the routed wires
+
+set ::clock_tree_built 1
+source $::env(TOP_DIR)/settings.tcl
+source $::env(TOP_DIR)/route_settings.tcl
+
+# extract the routed wires in a session of their own
+set spef_base $::env(TOP_BUILD)/5_2_route
+exec env EXTRACT_DB=$::env(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$spef_base \
+  openroad -exit -no_init -threads $::env(THREADS) $::env(TOP_DIR)/../common/extract.tcl \
+  > $::env(TOP_BUILD)/logs/5_2_eco_extract.log 2>@1
+
+set stage_input $::env(TOP_BUILD)/5_2_route.odb
+source $::env(TOP_DIR)/open.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner ${spef_base}_$corner.spef
+}
+report_stage_timing $::env(TOP_BUILD)/reports/5_2_eco_before.rpt "routed, before repair"
+
+# note every instance and the pins of every net as they stand
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair slew, capacitance, setup and hold on the extracted wires
+# Nets that the repairs make or change get placement estimates until they are routed again.
+# Buffer removal, gate cloning and pin swaps are left out, since they change the pins of nets
+# whose cells stay as they are.
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_hold_margin 0.05
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# legalize only what the repairs made or resized
+# Every other cell is locked, so that the routed wires around it stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# take the wires off every net whose pins changed or moved
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name]
+      && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted around $changed_cells new, resized or moved cells"
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_2_eco_congestion.rpt
+
+# route the changed nets
+set route_args [list -output_drc $::env(TOP_BUILD)/reports/5_2_eco_drc.rpt \
+  -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
+  incr round
+  puts "eco: antenna round $round"
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_2_eco_antennas.rpt]
+set drc_count [drt::detailed_route_num_drvs]
+puts "eco: $antenna_nets nets break the antenna rule, $drc_count routing violations left"
+
+global_connect
+check_supply_pins
+write_db $::env(TOP_BUILD)/5_2_eco.odb
