@@ -529,3 +529,69 @@ timed at the top with them. The long met4 runs now end on ``buf_8`` gates
 inside the partition, and the pin nets are short, but the top's own antenna
 check still cannot see into the partition's abstract. Metal density fill was
 not added, as in the first run.
+
+Rebuild after the write-data buffer fix
+---------------------------------------
+
+The write-data buffer fix (8ac9410) changed the partition's RTL, so the
+partition was rebuilt from synthesis with ``make port_agent-final
+port_agent-views`` on the flow above. Three runs stopped before the one that
+landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result
+   * - Derived outline
+     - The outline followed the grown cell area, 504.16 x 1088 um against
+       500.48 x 1082.56 um, so the LEF no longer fitted the placed top.
+       ``settings.tcl`` now holds the outline fixed, and the floorplan prints
+       the utilization that the old growth factor expects (50.4% here, which
+       the routed figure below answers)
+   * - Fixed outline
+     - ``repair_design`` at global route stopped with a heap underflow in the
+       router's maze search on a gated clock net (GRT-0183). The tree's
+       non-default rules are now taken off before routing, as at the top
+   * - Without the rules
+     - ``repair_antennas`` stopped on congestion (GRT-0232). The full route
+       had left a track short in a few cells beside the crossbar pins on the
+       horizontal layers. met1 now takes an adjustment of 0.5 (was 0.6) and
+       met3 0.1 (was 0.2), and the incremental routes after repair may leave
+       overflow for detailed routing
+   * - Rebuilt partition
+     - Routed with no violation and no antenna net after one round of 167
+       diodes (1,118 at global route). The LEF is the old one byte for byte
+       (sha256 ``8ee49993...``). Sign-off (``signoff run
+       signoff/port_agent.toml --record``) failed clocks alone: three port
+       registers (``u_outbound_lane.xbar_wdat_data[9]`` and two beside it)
+       clocked 0.631 ns after the mean at ss with 542 ps of slew at tt. They
+       sat on a branch net, and the ``clkdlybuf4s15_1`` that the tree stage
+       gives such a group drove them over a long wire. The stage now gives
+       each group a ``clkbuf_4``
+   * - ``port_agent_rtlfix``
+     - The same from the tree on, with the ``clkbuf_4``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own report, extracted)
+     - ``port_agent_closure``
+     - ``port_agent_rtlfix``
+   * - Setup at ss
+     - +0.889 ns (sign-off)
+     - +0.230 ns
+   * - Hold at ff
+     - +0.111 ns (sign-off)
+     - +0.064 ns
+   * - Utilization
+     - 47.0%
+     - 48%
+   * - Detailed route, seconds at 8 threads
+     - 1,097
+     - 873
+
+The flow's own report times ``scan_en`` at the flow's budget, which no
+sign-off mode has. The sign-off figures of this build are in
+``runs/signoff.csv`` and in the README.

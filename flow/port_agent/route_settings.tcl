@@ -5,7 +5,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
 set clock_cluster_diameter 60
-set branch_delay_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+set branch_delay_buffer sky130_fd_sc_hd__clkbuf_4
 
 # repair
 set setup_margin 0.05
