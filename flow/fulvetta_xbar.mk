@@ -174,7 +174,8 @@ $(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_TECH_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_PARTITION_GDS)
+# The GDS names the database too, because the DEF has no recipe of its own.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_PARTITION_GDS)
 	@echo "== 6_2_gds: klayout def2stream"
 	@start=$$(date +%s); \
 	klayout -zz -rd design_name=fulvetta_xbar -rd in_def=$(TOP_BUILD)/6_final.def \

@@ -184,7 +184,9 @@ $(PORT_AGENT_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(PORT_AGENT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(PORT_AGENT_BUILD)/6_final.gds: $(PORT_AGENT_BUILD)/6_final.def $(PORT_AGENT_LYT) $(PORT_AGENT_FLOW)/gds_check.py
+# The GDS names the database too, because the DEF has no recipe of its own and a rebuilt
+# database once left the old GDS in place.
+$(PORT_AGENT_BUILD)/6_final.gds: $(PORT_AGENT_BUILD)/6_final.odb $(PORT_AGENT_BUILD)/6_final.def $(PORT_AGENT_LYT) $(PORT_AGENT_FLOW)/gds_check.py
 	@echo "== 6_4_gds: klayout def2stream"
 	@start=$$(date +%s); \
 	klayout -zz -rd design_name=port_agent -rd in_def=$(PORT_AGENT_BUILD)/6_final.def \
