@@ -158,17 +158,21 @@ $(TOP_BUILD)/lef/port_agent.lef: $(TOP_PARTITION_LEF) $(TOP_DIR)/route_settings.
 	$(top_antenna_lef)
 
 # GDS
-# The kit's layer map puts pins on the drawing layer as well as on the pin layer. The run-time
-# copy of the technology file names its LEF files by absolute path, because KLayout counts a
-# relative path from the DEF's folder and drops every via it cannot find. The partition's and the
-# SRAM's GDS are merged in.
+# KLayout reads every LEF beside the DEF, and the build folder holds the partition's placed
+# abstract, which it then takes for a second port_agent. The DEF is streamed through a hard link
+# in a folder of its own, since KLayout follows a symbolic link back. The kit's layer map puts
+# pins on the drawing layer as well as on the pin layer. The run-time copy of the technology file
+# names its LEF files by absolute path, because KLayout counts a relative path from the DEF's
+# folder and drops every via it cannot find. The partition's and the SRAM's GDS are merged in.
+# The keep-out's routing blockages have no GDS layer, and their warnings alone are let through.
 TOP_LYT := $(TOP_BUILD)/kit/sky130hd.lyt
 TOP_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 TOP_PARTITION_GDS ?= build/port_agent/6_final.gds
 TOP_GDS_INPUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(TOP_SRAM).gds $(abspath $(TOP_PARTITION_GDS))
 TOP_TECH_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(TOP_SRAM).lef $(abspath $(TOP_PARTITION_LEF))
 
 $(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	@mkdir -p $(@D)
@@ -177,14 +181,17 @@ $(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 # The GDS names the database too, because the DEF has no recipe of its own.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_PARTITION_GDS)
 	@echo "== 6_2_gds: klayout def2stream"
+	@mkdir -p $(TOP_BUILD)/stream
+	ln -f $(TOP_BUILD)/6_final.def $(TOP_BUILD)/stream/6_final.def
 	@start=$$(date +%s); \
-	klayout -zz -rd design_name=fulvetta_xbar -rd in_def=$(TOP_BUILD)/6_final.def \
+	klayout -zz -rd design_name=fulvetta_xbar -rd in_def=$(TOP_BUILD)/stream/6_final.def \
 		-rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(TOP_LYT) -rd layer_map=$(TOP_LAYER_MAP) \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_2_gds.log 2>&1 \
 		|| { tail -n 20 $(TOP_BUILD)/logs/6_2_gds.log; rm -f $@; exit 1; }; \
 	echo "6_2_gds $$(( $$(date +%s) - start ))" > $(TOP_BUILD)/logs/6_2_gds.time
-	@if grep -i "warn" $(TOP_BUILD)/logs/6_2_gds.log; then rm -f $@; echo "== 6_2_gds: warnings while streaming"; exit 1; fi
+	@if grep -i "warn" $(TOP_BUILD)/logs/6_2_gds.log | grep -v "purpose 'BLK'\|purpose 'BLOCKAGE'"; then \
+		rm -f $@; echo "== 6_2_gds: warnings while streaming"; exit 1; fi
 
 # The routed picture is committed with its generator, routed_image.py.
 doc/images/fulvetta_xbar_routed.png: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/stamps/routed_image.md5

@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after placement and stitched by place, selected by scan_en"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the byte offset within a 32-bit register; every APB access is a whole word, so the register block decodes apb_paddr[7:2], as the port table states"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
