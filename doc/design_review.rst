@@ -139,8 +139,10 @@ no error and no overflow.
      - Medium
      - The outline is sized for 50% final utilization.
      - Partition flow through clock tree synthesis, utilization in
-       ``scripts/check_floorplan.py``
-     - Open
+       ``scripts/check_floorplan.py``. The rebuilt partition routes at 48%
+       in the fixed outline (*Port agent routing*, run
+       ``port_agent_rtlfix``)
+     - Passed
    * - S1
      - A fixed poison byte is a valid code for some data and looks like a
        single error for more, so about 28% of poisoned beats passed a later
@@ -174,7 +176,12 @@ no error and no overflow.
      - Budgets count from the mean arrival at the port registers. The tree's
        latency limit (4.0 ns) is derived from the target outputs, and the
        partition's core side includes its tap latency.
-     - Top clock tree stage, flat timing across both levels
+     - Top clock tree stage, flat timing across both levels. Flat timing of
+       the routed levels (*Top routing, GDS and sign-off*) misses hold by
+       0.067 ns at ff on ``core*`` inputs into the partitions: the top's
+       budgets count from the mean of all its registers, which arrive
+       earlier than the partition registers that capture these inputs. The
+       target registers arrive 5.899 ns after the pin at ss against 4.0 ns
      - Open
    * - S5
      - ``presetn`` alone returned the window to its reset value and sent it to
@@ -237,7 +244,10 @@ synchronizers.
        balances its clock to the block's register arrival, and drop the
        4.0 ns limit.
      - Flat timing across both levels with port delays referred to the
-       ``clk`` pin, top clock tree stage
+       ``clk`` pin, top clock tree stage. The routed top's target registers
+       arrive 5.899 ns after the pin at ss (``make clock-report``), so the
+       4.0 ns limit is not met. Port delays referred to the pin have not been
+       timed
      - Open
    * - C3
      - A double error in a tag entry sets ``ERR_STATUS`` bit 3 and
@@ -355,8 +365,10 @@ synchronizers.
      - Do not reset the ``clk``-side held data with ``rst_n``, as for the
        ``pclk`` side and ``presetn``, and carry the copy's valid bit inside it.
      - ``test=reset_clk`` at each phase of the status copy, clock-domain
-       crossing check
-     - Open
+       crossing check. The crossings check of the routed top passes with the
+       handshakes listed as synchronizers and the held words as qualified
+       data (run ``fulvetta_xbar_signoff``, ``--only structure,crossings``)
+     - Passed
    * - C12
      - The partition's crossbar-side budgets add only the 100 ps tap spread to
        the wire and register delays. A top register that drives ``xbar_snp``
@@ -367,7 +379,11 @@ synchronizers.
      - Add the measured spread of each side's crossbar-side registers about
        their mean arrival to the budgets, or bound that spread in the clock
        tree stage.
-     - Top clock tree stage, flat timing across both levels
+     - Top clock tree stage, flat timing across both levels. Flat timing of
+       the routed levels meets hold into the partitions by 0.134 ns and out
+       of them by 0.320 ns at ff, and no path between the levels is among
+       the setup misses. The top's registers still spread 1.516 ns at ss,
+       and the budgets do not yet carry that spread
      - Open
 
 These cases held. The request-buffer loop is 4 cycles (partition output

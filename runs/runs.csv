@@ -30,3 +30,16 @@ fulvetta_xbar_mutants_e,06dce32,fulvetta_xbar,bench coverage and mutants,,,,,,,-
 port_agent_mutants_g,44ea86b,port_agent,bench coverage and mutants,,,,,,,--out build/verif/final_pa_mut; 30 of 30 and 19 of 20; survivor agent_request_queue.sv:84 (caught by tb/tb_port_agent.sv run by hand); lines 100% branches 99.49%; 1996; latencies 8
 fulvetta_xbar_mutants_f,44ea86b,fulvetta_xbar,bench coverage and mutants,,,,,,,--out build/verif/final_top_mut; 30 of 30 and 18 of 20; reset_sync.sv:22 caught by test=reset_apb; survivors ordering_point.sv:414 (two; the stored ID reaches no pin); lines 100% branches 99.01%; 1996; latencies 8
 port_agent_mutants_h,895720c,port_agent,bench coverage and mutants,,,,,,,--out build/verif/extra_pa_mut with tb_port_agent as an extra bench (seeds 1 to 3); 30 of 30 and 20 of 20; no survivor; by the top's bench alone 100% and 95%; lines 100% branches 99.49%; 1996; latencies 8
+port_agent_rtlfix_a,8ac9410,port_agent,views,,,,0,0,,outline derived from the grown cells came out 504.16 x 1088 um and the LEF no longer fitted the top; outline fixed at 500.48 x 1082.56 um
+port_agent_rtlfix_b,68d3a88,port_agent,global route,,,,,,,repair_design stopped on GRT-0183 (heap underflow) on a gated clock net; non-default rules now taken off
+port_agent_rtlfix_c,68d3a88,port_agent,global route,-0.271,,0.104,,,,incremental route after repair stopped on GRT-0232; incremental routes may now leave overflow
+port_agent_rtlfix_d,68d3a88,port_agent,global route,,,,,,,repair_antennas stopped on GRT-0232 beside the crossbar pins; met1 and met3 adjustments lowered to 0.5 and 0.1
+port_agent_rtlfix_e,e647d75,port_agent,sign-off,1.128,0,0.068,0,0,243230,SIGNOFF FAIL on clocks (3 port registers 0.631 ns late with 542 ps slew behind a clkdlybuf4s15_1) and on drc and lvs from a stale GDS that the makefile left in place
+port_agent_rtlfix,f6cf6b5,port_agent,sign-off,1.128,0,0.068,0,0,243230,clkbuf_4 for branch registers; SIGNOFF OPEN with clocks slew 168 ps against 150 ps on 3 of 4006 pins listed in signoff/pending; 26 checks pass
+fulvetta_xbar_grt_a,69e79ba,fulvetta_xbar,global route,-0.366,,-0.061,0,,,repair_design on global-route parasitics stopped on GRT-0183 on a tap net; non-default rules now taken off
+fulvetta_xbar_grt_b,69e79ba,fulvetta_xbar,global route,-0.366,,-0.061,0,,,repair_design on global-route parasitics reran the router per repeater and was stopped after 12 minutes in its first pass
+fulvetta_xbar_grt_c,55a51b9,fulvetta_xbar,global route,-0.536,-21.785,-0.393,0,,3580112,one repair round on route parasitics read back from SPEF; stopped at the gate
+fulvetta_xbar_grt,55a51b9,fulvetta_xbar,global route,-0.288,-11.928,0.072,0,,3581441,two repair rounds; 369 slew misses and 1780 antenna nets left; 1216 s
+fulvetta_xbar_drt_a,55a51b9,fulvetta_xbar,detailed route,,,,,0,,first route clean in 43 min; antenna round 1 put in 8961 diodes and its reroute still held 28636 violations after 55 min; stopped
+fulvetta_xbar_signoff,55a51b9,fulvetta_xbar,sign-off,-1.043,-12.896,0.053,0,0,3581441,detailed route with antenna rounds cut to 0 (scratch copy of the stage); 2421 antenna nets; figures from the flow's extracted report; sign-off result in runs/fulvetta_xbar_signoff.rst
+fulvetta_xbar_signoff_b,7aa3e4d,fulvetta_xbar,sign-off,-1.043,-13.17,-0.037,0,0,612140,second whole sign-off with the crossings and allow entries and the pending rows; 25 checks pass (drc and lvs among them); antenna slack clocks and levels open; electrical fails on 736 unbuffered input ports (listed since)

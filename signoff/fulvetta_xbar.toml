@@ -47,6 +47,25 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the byte offset within a 32-bit register; every APB access is a whole word, so the register block decodes apb_paddr[7:2], as the port table states"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port0.rst_n", "u_port1.rst_n", "u_port2.rst_n", "u_port3.rst_n"]
+modes = ["func"]
+reason = "the chip's reset pin into each partition, which releases it through its own two-stage reset synchronizer; the partition's own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.copy_request", "u_config_sync.copy_seen", "u_config_sync.snapshot_request", "u_config_sync.snapshot_seen"]
+modes = ["func"]
+reason = "toggle request and acknowledge of the configuration copy and the status snapshot between pclk and clk, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.copy_hold", "u_config_sync.snapshot_hold"]
+modes = ["func"]
+reason = "held configuration and status words, stable from before the request toggles until its acknowledge, and taken only on the synchronized request (copy_land) or after the synchronized acknowledge (snapshot_valid)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
