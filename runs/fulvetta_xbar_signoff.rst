@@ -297,7 +297,9 @@ which the first run had shown too: 736 input ports (``apb_paddr[6]``,
 ``apb_penable`` and others) meet logic with no buffer between. Placement
 buffers only the outputs and relies on synthesis's input buffers, which the
 repairs later resized away or never placed on these ports. It is now listed
-as well, and ``buffer_ports -inputs`` at placement is the fix.
+as well, and ``buffer_ports -inputs`` at placement is the fix. ``signoff run
+signoff/fulvetta_xbar.toml --only electrical`` then read OPEN, so no check of
+the top fails without a listed cause.
 
 .. list-table::
    :header-rows: 1

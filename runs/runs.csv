@@ -43,3 +43,4 @@ fulvetta_xbar_grt,55a51b9,fulvetta_xbar,global route,-0.288,-11.928,0.072,0,,358
 fulvetta_xbar_drt_a,55a51b9,fulvetta_xbar,detailed route,,,,,0,,first route clean in 43 min; antenna round 1 put in 8961 diodes and its reroute still held 28636 violations after 55 min; stopped
 fulvetta_xbar_signoff,55a51b9,fulvetta_xbar,sign-off,-1.043,-12.896,0.053,0,0,3581441,detailed route with antenna rounds cut to 0 (scratch copy of the stage); 2421 antenna nets; figures from the flow's extracted report; sign-off result in runs/fulvetta_xbar_signoff.rst
 fulvetta_xbar_signoff_b,7aa3e4d,fulvetta_xbar,sign-off,-1.043,-13.17,-0.037,0,0,612140,second whole sign-off with the crossings and allow entries and the pending rows; 25 checks pass (drc and lvs among them); antenna slack clocks and levels open; electrical fails on 736 unbuffered input ports (listed since)
+fulvetta_xbar_electrical,7d1c5ad,fulvetta_xbar,sign-off (electrical only),,,,,,,--only electrical after the port_buffers row was listed; OPEN
