@@ -48,7 +48,12 @@ Partition views
    rebuilt. The write-data buffer fix (8ac9410) changes only the partition,
    whose outline and pins stay as they were (*Port agent routing*), and the
    top's netlist holds the partition as a black box. Sign-off reads the
-   rebuilt partition's views and GDS.
+   rebuilt partition's views and GDS. The top's synthesis stamp covers the
+   partition's RTL too, so after the fix ``make`` would have rebuilt the top
+   from synthesis. The stages from global route on were therefore run with
+   ``flow/common/run_stage.sh`` and the makefile's own commands, with the
+   copied views named in ``TOP_PARTITION_LIBS``. ``make signoff`` from a
+   clean checkout rebuilds all of it in order and was not run here.
 
 Global route
 ------------
