@@ -52,6 +52,101 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# split long leaves
+# The tree builder's sink clustering does not bound a leaf's span: on the routed top at d3035e3 it
+# had given up to 21 registers one clkbuf_16 leaf over 380 to 400 um (half-perimeter of the
+# sinks), which gave 872 ps of clock-pin slew at tt and spread target port 0's registers 1.155 ns
+# from their mean at ss. A leaf whose registers span more than leaf_span_limit is cut in halves
+# across its longer side, again until every part fits. Each part after the first gets a copy of
+# the leaf's driver at its centroid, fed from the driver's own input, and the driver moves to the
+# centroid of the part that it keeps. The leaf balancing below evens out the parts' arrivals.
+proc leaf_span {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc leaf_parts {loads limit} {
+  lassign [leaf_span $loads] width height
+  if {[llength $loads] < 2 || $width + $height <= $limit} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_parts [lrange $sorted $half end] $limit]]
+}
+proc centroid {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+set span_limit [expr {round($leaf_span_limit * [$block getDbUnitsPerMicron])}]
+set long_leaves {}
+set mixed_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match htree_* [[$driver getInst] getName]]
+      || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match $scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 2 || [tcl::mathop::+ {*}[leaf_span $loads]] <= $span_limit} {
+    continue
+  }
+  if {$registers_only} {
+    lappend long_leaves [list $net [$driver getInst] $loads]
+  } else {
+    incr mixed_leaves
+  }
+}
+set split_count 0
+foreach leaf $long_leaves {
+  lassign $leaf net driver loads
+  set parts [leaf_parts $loads $span_limit]
+  lassign [centroid [lindex $parts 0]] x y
+  $driver setLocation $x $y
+  foreach part [lrange $parts 1 end] {
+    incr split_count
+    set copy [odb::dbInst_create $block [$driver getMaster] leaf_split_$split_count]
+    lassign [centroid $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block leaf_split_${split_count}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach load $part {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+}
+note [format "%d leaves over %.0f um split, %d new leaf drivers; %d long clock nets that drive more than registers left whole" \
+  [llength $long_leaves] $leaf_span_limit $split_count $mixed_leaves]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Return the late arrival of a rising clk edge at an odb pin, in ns, over both corners.
 proc late_arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -194,7 +289,9 @@ note [format "partition insertion %.3f ns (%.3f to %.3f) from %s" $partition_ins
 # balance the taps
 # The target is the later of the partitions' mean register arrival and the latest register tap
 # as built, because delay cells can only make a tap later. It is set in the first round and
-# kept. Every round measures the taps and puts delay cells ahead of the early ones. A partition
+# kept. The top's register and gate taps, and their leaves, aim route_allowance ahead of it,
+# since their leaves grow on their routes and the partitions' registers, timed on their own
+# routed wires, do not. Every round measures the taps and puts delay cells ahead of the early ones. A partition
 # counts with its own insertion delay, and each has a pin buffer of its own to delay.
 set unit_delay [dict create $delay_cell 0.0 $fine_delay_cell 0.0]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -227,7 +324,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       continue
     }
     set mean [dict get $means $name]
-    set need [expr {$target - $mean}]
+    set need [expr {$target - ($kind in {reg gate} ? $route_allowance : 0.0) - $mean}]
     set coarse [dict get $unit_delay $delay_cell]
     set fine [dict get $unit_delay $fine_delay_cell]
     set cells {}
@@ -356,7 +453,7 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
   set inserted 0
   dict for {leaf mean} $leaf_means {
-    set need [expr {$target - $mean}]
+    set need [expr {$target - $route_allowance - $mean}]
     set sink_count [llength [dict get $leaf_sinks $leaf]]
     set last [expr {$leaf_driver_delay + $leaf_driver_load_delay * $sink_count}]
     if {$need < $leaf_threshold * $last} {

@@ -209,14 +209,17 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   lassign [worst_slacks] setup hold
   puts [format "global route: repair round %d, setup %.3f ns, hold %.3f ns" $round $setup $hold]
-}
 
-# repair antennas on the global routes
-# Diodes and layer changes go in while the routes can still move. The detailed wires get a last
-# repair in the ECO stage.
-set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas_before.rpt]
-puts "global route: $antenna_nets nets break the antenna rule before repair"
-repair_antennas $antenna_diode -iterations $route_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+  # repair antennas on the global routes
+  # Diodes and layer changes go in while the routes can still move. The first repair comes ahead
+  # of the last round, so that its slew repair sees the diodes' load and the detours of the nets
+  # rerouted around them: at d3035e3 the repair came after both rounds, and the routed top had
+  # 1,912 slew misses at ss, the worst of 4.96 ns beside a diode, against 746 in a run without
+  # diodes. The last repair mends what the last round's new nets break.
+  set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas_before_$round.rpt]
+  puts "global route: round $round, $antenna_nets nets break the antenna rule before repair"
+  repair_antennas $antenna_diode -iterations $route_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+}
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas.rpt]
 puts "global route: $antenna_nets nets break the antenna rule after repair"
 

@@ -19,8 +19,19 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
 set clock_cluster_diameter 60
+# The tree builder does not hold its leaves to that diameter (on the placement at d3035e3, 14 of
+# 91 register leaves spanned 190 to 366 um), so the tree stage splits every leaf whose registers
+# span more than this half-perimeter. On that placement the split made 19 leaf drivers and left
+# every register leaf within the bound, for 24 ps of setup at ss after the tree's repair.
+set leaf_span_limit 150.0
 
 # tap balancing
+# The taps and leaves are balanced on placement wires, and the top's leaves grow on their routes:
+# on the routed top at d3035e3 the top's register mean came 0.253 ns after the partitions' at ss
+# and 0.113 ns at ff, against 0.05 ns. The top's register and gate taps therefore aim this much
+# ahead of the partitions' register arrival (late arrivals, as the balancing measures them). The
+# SRAM taps, whose clock pins sit 8 um from their taps, aim at it.
+set route_allowance 0.20
 # The delay cells go in ahead of a tap buffer, so each drives a single input.
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set fine_delay_cell sky130_fd_sc_hd__clkbuf_2
@@ -39,9 +50,10 @@ set leaf_threshold 0.7
 set setup_margin 0.05
 set hold_margin 0.10
 
-# Keep slew and capacitance 30% inside the limits on routed wires, so that incremental routes
-# after each repair do not put nets back over the limits.
-set slew_margin 30
+# Keep slew and capacitance inside the limits on routed wires, so that incremental routes after
+# each repair do not put nets back over the limits. Slew keeps 50%: at 30% the routed top at
+# d3035e3 had 1,912 slew misses at ss on the detailed wires.
+set slew_margin 50
 set cap_margin 30
 
 # H-tree routing
@@ -76,8 +88,8 @@ set macro_gate_area 0.06
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
-# Antennas are repaired on the global routes, where diodes can still move, and once more on the
-# detailed wires in the ECO stage. Before the partition's abstract carried its pins' gate and
+# Antennas are repaired on the global routes after each repair round, where diodes can still
+# move, and on the detailed wires in the detailed route's own session. Before the partition's abstract carried its pins' gate and
 # diffusion areas and every port had a buffer, one round on the global routes found 2,582
 # violations and put in 4,336 diodes, and the reroute around them stalled.
 set route_antenna_iterations 5
@@ -92,14 +104,16 @@ set route_hold_margin 0.08
 # are routed: after two rounds that each reported no setup miss, the global routes read -0.489 ns
 # of setup at ss on the ordering point's busy vector and -0.227 ns of hold at ff on three scan
 # inputs. The ECO stage repairs both on the extracted wires, so detailed routing starts from up to
-# these figures.
+# these figures, though that stage stands outside the chain to GDS.
 set route_setup_limit -0.60
 set route_hold_limit -0.30
 
 # detailed route
-# The detailed route stage repairs no antennas, because its diodes made the router route the
-# whole top again.
+# Two rounds of antenna repair follow the detailed route in its own session. Before the global
+# routes were repaired, 8,961 diodes put in after the detailed route left the router unconverged
+# after 55 minutes; the routed top at d3035e3 left 277 nets, for which two rounds are planned.
 set route_end_iteration 64
+set route_antenna_rounds 2
 
 # ECO
 # Clock pins may see 150 ps of slew at tt, which is about 0.2 ns at ss.
