@@ -121,8 +121,10 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_2_cts.odb $(TOP_BUILD)/stamps/cts_repair.
 	$(TOP_STAGE) 4_3_cts_repair $(TOP_DIR)/cts_repair.tcl
 
 # routing, one database each
+# OpenSTA's levelizer recurses along the timing graph, and under repair_design it overflowed the 8 MB
+# default stack on this top at a 50% slew margin, so the stage runs with no stack limit.
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/global_route.md5
-	$(TOP_STAGE) 5_1_global_route $(TOP_DIR)/global_route.tcl
+	ulimit -s unlimited && $(TOP_STAGE) 5_1_global_route $(TOP_DIR)/global_route.tcl
 
 # The detailed router scales well, so it alone gets 8 threads.
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_route.md5

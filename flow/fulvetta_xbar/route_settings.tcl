@@ -50,10 +50,12 @@ set leaf_threshold 0.7
 set setup_margin 0.05
 set hold_margin 0.10
 
-# Keep slew and capacitance inside the limits on routed wires, so that incremental routes after
-# each repair do not put nets back over the limits. Slew keeps 50%: at 30% the routed top at
-# d3035e3 had 1,912 slew misses at ss on the detailed wires.
-set slew_margin 50
+# Keep slew and capacitance 30% inside the limits on routed wires, so that incremental routes
+# after each repair do not put nets back over the limits. A slew margin of 50% stopped the first
+# repair at global route on a stack overflow (about 35,000 nested calls of OpenSTA's levelizer
+# under repair_design's repeater sizing), on the tree databases of d3035e3 and of this tree stage
+# alike, where 30% ran through.
+set slew_margin 30
 set cap_margin 30
 
 # H-tree routing
