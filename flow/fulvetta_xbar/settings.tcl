@@ -48,6 +48,12 @@ set met5_strap_pitch 27.2
 set strap_spacing 0.3
 
 # placement
-set place_density 0.55
+# The spine's cells stood in heaps of 50 to 73% around its middle at 0.55, with its mean at 16.8%.
+# At 0.40, on the same synthesis and partition views, the first global route took 49 s against
+# 6 min 28 s, both repair rounds and antenna repairs ended in 13 minutes with no antenna net left,
+# and the routes read -0.294 ns of setup at ss and +0.063 ns of hold at ff after repair, where the
+# run at 0.55 read -0.535 ns and -0.376 ns after its first round and was still in its second after
+# 40 minutes.
+set place_density 0.40
 set timing_reweight_overflow 30
 set timing_nets_percentage 5
