@@ -179,10 +179,10 @@ no error and no overflow.
      - Top clock tree stage, flat timing across both levels. The 4.0 ns
        limit is withdrawn, and the budgets of both levels count from the
        reference arrival that the integration notes publish (K1 to K4). In
-       run ``fulvetta_xbar_closure`` flat timing agrees with the top's
-       sign-off and meets hold into the partitions (+1.637 ns at ss,
-       +0.504 ns at ff) and out of them (+0.561 ns, +0.093 ns), but K1 and
-       K2 are open
+       run ``fulvetta_xbar_release`` flat timing agrees with the top's
+       sign-off (-0.240 ns setup at ss, +0.016 ns hold at ff) and meets hold
+       into the partitions (+1.209 ns at ss, +0.360 ns at ff) and out of
+       them (+0.877 ns, +0.202 ns); K1 passes there, and K2 is open
      - Open
    * - S5
      - ``presetn`` alone returned the window to its reset value and sent it to
@@ -247,10 +247,13 @@ synchronizers.
      - The second fix is taken: the chip balances its clock to the block's
        reference arrival within 0.1 ns either way, every minimum port delay
        is -0.1 ns, and the 4.0 ns limit is withdrawn (K1 to K4). In run
-       ``fulvetta_xbar_closure`` no port path is among the hold misses of
-       the top's sign-off or of flat timing at ss and ff. Setup on the port
-       paths was not reported apart from the crossbar's internal misses
-     - Open
+       ``fulvetta_xbar_release`` the top's sign-off and flat timing meet hold
+       at every corner, and the 7 setup misses at ss are all from
+       ``u_tag_table0/entry[6]`` to ``u_target_port0/ret_data`` registers
+       inside the top, none on a port path (the 5 worst paths of the
+       sign-off's report were read). The top's registers on port paths lie
+       within 0.362 ns of their mean at ss (clock report)
+     - Passed
    * - C3
      - A double error in a tag entry sets ``ERR_STATUS`` bit 3 and
        ``TAG_ERROR``, and software pulses ``rst_n`` as the port document
@@ -382,10 +385,12 @@ synchronizers.
        their mean arrival to the budgets, or bound that spread in the clock
        tree stage.
      - Top clock tree stage, flat timing across both levels. Flat timing of
-       run ``fulvetta_xbar_closure`` meets hold into the partitions by
-       0.504 ns and out of them by 0.093 ns at ff. The top's registers still
-       spread 1.924 ns at ss (``make clock-report``), and neither the budgets
-       nor the tree bound that spread yet
+       run ``fulvetta_xbar_release`` meets hold into the partitions by
+       0.360 ns and out of them by 0.202 ns at ff. The top's tap loads
+       spread from 4.380 to 5.146 ns at ss (0.766 ns, ``make
+       clock-report``) and the top's registers on port paths lie within
+       0.362 ns of their mean; the budgets do not add that spread, and the
+       skew limit of 0.7 ns is missed at ss
      - Open
 
 These cases held. The request-buffer loop is 4 cycles (partition output
@@ -445,11 +450,13 @@ on every top register on a port path (K1).
        path must lie within 0.5 ns of the mean at every corner.
      - Sign-off ``clocks`` (port skew), ``make clock-report``
        (``port_register_offset_ns``), hold on ``tgt*`` inputs in sign-off
-       and flat timing. Run ``fulvetta_xbar_closure``: target port 0's
-       registers stand in a 360 um column on two long leaves, and the
-       furthest is 1.155 ns off the mean at ss (sign-off) and 1.213 ns in
-       the clock report. No ``tgt*`` input misses hold
-     - Open
+       and flat timing. Run ``fulvetta_xbar_release``, with every register
+       leaf over 150 um split at the tree stage: the furthest port register
+       is 0.345 ns off the mean at ss in sign-off (``port_skew`` passes) and
+       0.362 ns in the clock report (0.115 ns at ff). No ``tgt*`` input
+       misses hold in sign-off or flat timing (run ``fulvetta_xbar_closure``
+       had 1.155 ns)
+     - Passed
    * - K2
      - The partition's 5.5 ns and the top's 5.0 ns core budgets count from
        3.96 ns and 4.5 ns. Core-output hold comes to about -0.27 ns at ss,
@@ -459,10 +466,13 @@ on every top register on a port path (K1).
        register arrival, within 50 ps at ss and at ff.
      - ``make clock-report`` (``level_offset_ns`` at both corners), flat
        timing of core-port paths at ss and ff. Run
-       ``fulvetta_xbar_closure``: the top's register mean is 0.253 ns after
-       the partitions' at ss and 0.113 ns at ff, although the tree stage put
-       them together on placement wires (4.563 ns), because the top's
-       leaves grew most on their routes. Hold on the core ports meets
+       ``fulvetta_xbar_closure``: the top's register mean was 0.253 ns after
+       the partitions' at ss and 0.113 ns at ff, because the top's leaves
+       grew on their routes. The tree stage now aims the top 0.20 ns ahead;
+       in run ``fulvetta_xbar_release`` the top's mean is 0.173 ns before
+       the partitions' at ss (4.604 against 4.777 ns) and 0.033 ns before at
+       ff, so the aim overshoots at ss (the leaf split left little growth).
+       Hold on the core ports meets in sign-off and flat timing
      - Open
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so
@@ -470,9 +480,10 @@ on every top register on a port path (K1).
      - Medium
      - Flat timing counts the budgets from the reference pins that the
        top's sign-off chose, read from its effective constraints.
-     - ``make flat-timing``. Run ``fulvetta_xbar_closure``: flat timing
-       gives the same worst setup (-1.2665 ns) and hold (-0.4275 ns) as the
-       top's sign-off at ss
+     - ``make flat-timing``. Run ``fulvetta_xbar_release``: flat timing
+       gives the same worst setup as the top's sign-off at ss (-0.240 ns)
+       and the same worst hold at ff (+0.016 ns), from the sign-off's
+       reference pins
      - Passed
    * - K4
      - Minimum delays of 0 ns leave the chip's tree no tolerance, and the
@@ -482,8 +493,7 @@ on every top register on a port path (K1).
        the integration notes publish the reference arrival of ``clk`` and
        ``pclk`` at ss, tt and ff with a window of 0.1 ns either side.
      - Top sign-off and flat timing at ss and ff. Run
-       ``fulvetta_xbar_closure``: every port path meets hold with the -0.1 ns
-       minimum delays at each corner (the one hold miss is a scan path inside
-       target port 0), and the integration notes give the reference arrival
-       of both clocks
+       ``fulvetta_xbar_release``: every path meets hold with the -0.1 ns
+       minimum delays at each corner (+0.016 ns at ff), and the integration
+       notes give the reference arrival of both clocks from that run
      - Passed

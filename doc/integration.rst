@@ -11,25 +11,175 @@ specification* (``specification.rst``).
 Pins
 ----
 
+Every pin of the block stands on its die edge, on met3 at the west and east
+edges and on met2 at the north and south edges. The table counts the signal
+pins of each interface as the final database of run ``fulvetta_xbar_release`` places
+them (the die is 2,438.92 x 2,216.80 um, with its origin at the south-west
+corner). The pin order within each interface follows the port document, and
+``fulvetta_xbar.lef`` gives every pin's shape.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West
-     - Core 0 (north half) and core 1 (south half)
-   * - East
-     - Core 2 (north half) and core 3 (south half)
-   * - South, center
-     - ``clk``, ``rst_n`` and both target ports, over at least 360 um
-   * - North
-     - ``pclk``, ``presetn``, APB, interrupts, ``scan_en``, ``test_mode``,
-       ``scan_in`` and ``scan_out``
+   * - Interface
+     - Edge
+     - In
+     - Out
+     - Span (um)
+     - Layer
+   * - Core 0 (``core0_``)
+     - West
+     - 194
+     - 117
+     - y 1,247.5 to 2,090.7
+     - met3
+   * - Core 1 (``core1_``)
+     - West
+     - 194
+     - 117
+     - y 126.1 to 969.3
+     - met3
+   * - Core 2 (``core2_``)
+     - East
+     - 194
+     - 117
+     - y 1,247.5 to 2,090.7
+     - met3
+   * - Core 3 (``core3_``)
+     - East
+     - 194
+     - 117
+     - y 126.1 to 969.3
+     - met3
+   * - Target 0 (``tgt0_``)
+     - South
+     - 84
+     - 120
+     - x 1,031.1 to 1,217.8
+     - met2
+   * - ``clk``, ``rst_n``
+     - South
+     - 2
+     - 0
+     - x 1,218.8 to 1,219.7
+     - met2
+   * - Target 1 (``tgt1_``)
+     - South
+     - 84
+     - 120
+     - x 1,220.6 to 1,407.4
+     - met2
+   * - APB (``apb_``), ``irq_*``
+     - North
+     - 43
+     - 36
+     - x 1,177.8 to 1,249.6
+     - met2
+   * - ``pclk``, ``presetn``, ``test_mode``
+     - North
+     - 3
+     - 0
+     - x 1,250.5 to 1,260.6
+     - met2
+   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - North
+     - 21
+     - 20
+     - x 1,163.1 to 1,275.3
+     - met2
 
 The north edge has a 150 x 150 um keep-out, centered one third of the die
 width from the west edge, for the chip's total-dose and process monitor. The
-block places no cells, pins or signal wires there, and only its power straps
-cross it. You place the monitor in it.
+block places no cells, pins or signal wires there on any layer, and only its
+met4 and met5 power straps cross it. You place the monitor in it and may
+route its own wires there below met4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clock
+     - Power
+   * - Top
+     - met1 to met5
+     - ``clk`` pin to the taps (the H-tree) and every clock net above the
+       leaves on met4 and met5, the H-tree 0.6 um wide on met4 (the router
+       moved some runs to met3, counted in each run's record); leaves on met1
+       to met5
+     - met1 rails, met4 and met5 straps
+   * - Partition (``port_agent``)
+     - met1 to met4
+     - met3 and met4
+     - met1 rails, met4 straps (its supply pins), joined by the top's met5
+
+Every layer up to met5 is used over the whole die, so the chip routes nothing
+across the block outside the keep-out.
+
+Budgets
+-------
+
+Every port budget is the time that the chip may use outside the block, and
+counts from the reference arrival of the port's clock (section "Clocks"):
+an input must arrive at its pin no later than the budget after the reference
+arrival of the launching edge, and an output is ready at its pin for a
+register that captures it the budget before the next edge's reference
+arrival. The block's part of each path is the period less the budget and the
+0.375 ns setup uncertainty. The *Fulvetta-XBAR specification*, section
+"Timing budgets", derives every value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, max
+     - ``shift``, max
+     - Min, both modes
+   * - Core ports (``core<i>_``), in and out
+     - 5.0 ns
+     - 16.0 ns
+     - -0.1 ns
+   * - Target ports (``tgt<t>_``), in and out
+     - 6.8 ns
+     - 16.0 ns
+     - -0.1 ns
+   * - APB and interrupts, on ``pclk``
+     - 20.0 ns
+     - 16.0 ns
+     - -0.1 ns
+   * - Scan and test ports on ``clk``
+     - 5.0 ns
+     - 16.0 ns
+     - -0.1 ns
+   * - Scan ports of the ``pclk`` chain
+     - 16.0 ns
+     - 16.0 ns
+     - -0.1 ns
+   * - ``rst_n``, ``presetn``
+     - 12.5 ns from the pin to the synchronizers, no clock latency
+     - the same
+     - none (asynchronous)
+
+The partition has budgets of its own, which its sign-off closes and the top
+meets by construction:
+
+* Core side (``core_``): 5.5 ns in and out, the top's 5.0 ns and 0.5 ns for
+  the top's pin buffer and wire between the die edge and the partition's pin.
+* Crossbar side (``xbar_``): 2.5 ns in and 1.9 ns out. Every crossbar pin is
+  registered on both sides, so the top's part is a register's clock-to-output
+  (0.83 ns) or setup (0.21 ns), the longest top wire of the floorplan (1.4 mm,
+  1.5 ns at ss with repeaters) and the 0.1 ns tap spread.
+
+Both levels count from their own register mean: the partition's budgets from
+the mean arrival at its registers, the top's from the top register whose
+arrival is nearest the mean of the top's own registers (SRAMs and partitions
+left out). The top's clock tree puts both means on one time, so that the two
+levels' budgets split one cycle. On the final views of run ``fulvetta_xbar_release``
+the top's register mean stands 0.173 ns before the partitions' at ss (4.604 against 4.777 ns) and 0.033 ns before them at ff from the partitions' (limit
+0.05 ns, design review item K2).
 
 Cores
 -----
@@ -82,16 +232,17 @@ own. Every port budget counts from a reference arrival: the clock arrival at
 the block's register whose arrival is nearest the mean of all the block's own
 registers (SRAMs and partitions left out), taken at every corner. The clock
 tree stage balances the partitions' registers to the same mean, so that the
-partition's budgets count from the same time. On the routed top of the run
-below the two means still differ by 0.253 ns at ss, which is open (design
-review item K2). The Liberty views carry the insertion delay in their
+partition's budgets count from the same time. On the routed top of run
+``fulvetta_xbar_release`` the top's mean stands 0.173 ns before the
+partitions' at ss, against a limit of 0.05 ns, which is open (design review
+item K2). The Liberty views carry the insertion delay in their
 arcs from ``clk`` and ``pclk``, and you must time the chip with those views.
 
 The chip's tree must clock the cores' and the targets' interface registers at
 the reference arrival below, within 0.1 ns either way. Every minimum input and
 output delay of the block is -0.1 ns, which covers that window.
 
-.. list-table:: Reference arrival (run ``fulvetta_xbar_closure``)
+.. list-table:: Reference arrival (run ``fulvetta_xbar_release``)
    :header-rows: 1
 
    * - Clock
@@ -99,35 +250,41 @@ output delay of the block is -0.1 ns, which covers that window.
      - tt (ns)
      - ff (ns)
    * - ``clk``
-     - 4.964
-     - 2.766
-     - 1.842
+     - 4.384
+     - 2.476
+     - 1.652
    * - ``pclk``
-     - 1.780
-     - 1.000
-     - 0.672
+     - 1.813
+     - 1.023
+     - 0.686
 
-.. list-table:: Clock tree of ``clk`` at ss (``fulvetta_xbar_closure``)
+.. list-table:: Clock tree of ``clk`` (``fulvetta_xbar_release``, clock report)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
+     - ss
+     - ff
    * - Partition tap arrivals, spread
      - 0.100 ns
-     - 0.063 ns
+     - 0.010 ns
+     - 0.004 ns
    * - Skew at the registers of both levels
      - 0.700 ns
-     - 1.924 ns (not met)
+     - 0.766 ns (not met)
+     - 0.301 ns
    * - Insertion delay, latest register
      - 6.000 ns
-     - 6.599 ns (not met)
+     - 5.146 ns
+     - 1.960 ns
    * - Top registers on port paths, furthest from their mean
      - 0.500 ns
-     - 1.213 ns (not met)
+     - 0.362 ns
+     - 0.115 ns
    * - Top register mean against partition register mean
      - 0.050 ns
-     - 0.253 ns, 0.113 ns at ff (not met)
+     - 0.173 ns, top earlier (not met)
+     - 0.033 ns, top earlier
 
 The H-tree is built by ``flow/fulvetta_xbar/htree.tcl`` from the floorplan
 that the database holds: it finds the ``clk`` pin, the four partitions'
@@ -156,24 +313,96 @@ counters, records and interrupt enables. The block times each reset pin to its
 synchronizers with a 12.5 ns maximum delay and no input delay, so you need no
 timing relation between the resets and the clocks.
 
-Supplies
---------
+Supplies and power
+------------------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.8 V nominal, brought out on
 its met5 straps (1.6 um wide at a 27.2 um pitch), which run across the whole
 die from x = 5.52 to 2,433.40 um. No layer lies above met5 in sky130, so your
-grid joins the straps at their ends: connect both ends of every strap. The
-block's own static IR drop is held to 3% (2% in the top grid and 1% in each
-partition), and your grid's drop adds to it. Fed at both strap ends, the top's
-sign-off reads 0.318% (5.72 mV) of static drop with 170.7 mW, the four partitions drawing
-17.5 mW each and the four SRAMs about 9.1 mW each (*Top static IR drop and
-the partitions' current*, ``runs/fulvetta_xbar_ir.rst``).
+grid joins the straps at their ends: connect both ends of every strap. Inside,
+met4 straps (1.6 um at 27.14 um) join the met1 rails, the partitions' met4
+supply pins and the SRAMs' met4 rings.
+
+The figures below are sign-off's, at tt, with the activity of the workload
+that sign-off simulates on each level's netlist (about 205 us of traffic), in
+runs ``port_agent_release`` and ``fulvetta_xbar_release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, whole block
+     - One partition
+   * - Total power
+     - 170.5 mW
+     - 17.52 mW
+   * - Clock tree
+     - 24.3 mW
+     - 6.12 mW
+   * - Registers
+     - 27.4 mW
+     - 8.55 mW
+   * - Logic
+     - 12.3 mW
+     - 2.85 mW
+   * - Partitions and SRAMs
+     - 106.5 mW (four partitions at 17.52 mW each, and four SRAMs)
+     - none
+   * - Leakage
+     - 38.3 uW
+     - 0.096 uW
+   * - Static IR drop (limit)
+     - 0.308% (5.54 mV) (2%)
+     - 0.0094% (0.17 mV) (1%)
+
+The static IR-drop limit of 3% is split as 2% in the top's grid and 1% in
+each partition's, because the two drops add, and your grid's drop adds to
+both. The top's analysis feeds the grid at both ends of every met5 strap,
+where your grid joins it, and draws each partition's and each SRAM's current
+at its supply pins (*Top static IR drop and the partitions' current*, in the
+run records).
+
+Two figures rest on views that are not the block's own layout. The SRAMs'
+power comes from their typical Liberty view, at every corner. The top's
+analysis sees each partition through its abstract and its Liberty view, so
+the partition's own drop is taken from the partition's sign-off and added.
 
 Test
 ----
 
-The block has 20 scan chains, each in one clock domain. The bit numbering of
-``scan_in`` and ``scan_out`` is given in the port document.
+The block has 20 scan chains with 24,402 flops, each chain in one clock
+domain, stitched by placement and never ending on a synchronizer's first
+stage. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The
+counts are those of the scan stages of both levels in run ``fulvetta_xbar_release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Flops a chain
+   * - 0 to 15 (``4p`` to ``4p+3``)
+     - Port agent ``p``
+     - ``clk``
+     - 1,000 to 1,002
+   * - 16 to 18
+     - Top
+     - ``clk``
+     - 2,694 to 2,695
+   * - 19
+     - Top, register block and configuration copy
+     - ``pclk``
+     - 294
+
+The longest chain takes 2,695 shift cycles. Shift runs on ``clk`` and
+``pclk`` at 40 ns each (mode ``shift``), with ``scan_en`` and ``test_mode``
+at 1: ``scan_en`` opens every clock gate (its test enable) and selects the
+scan inputs, and ``test_mode`` passes ``rst_n`` and ``presetn`` straight
+through the reset synchronizers. Capture takes ``scan_en`` to 0 with
+``test_mode`` held at 1, so that the resets stay under the tester's control. The
+project's scan shift simulation shifts a pattern through every chain of the
+final netlists of both levels (``make checks``).
 
 .. list-table::
    :header-rows: 1

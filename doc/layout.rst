@@ -25,13 +25,13 @@ Placement density of the spine
    :alt: Standard-cell area per bin over the placed top
 
 Standard-cell area per 20 x 20 um bin of the placed top of run
-``fulvetta_xbar_closure`` (commit d3035e3), from white (empty) to dark red (a
-bin full of cells), with the partitions and SRAMs outlined in blue and the
-keep-out in green. The spine's cells stand in heaps of 50 to 73% around its
-middle (18 bins over 70%, none over 90%), while the spine's mean density is
-16.8% (22.6% outside the SRAMs and the keep-out), and the area beside the
-partitions' crossbar pins is nearly empty. Drawn by
-``flow/fulvetta_xbar/density_image.py``.
+``fulvetta_xbar_release`` (commit a60dcf2, placement density 0.40), from
+white (empty) to dark red (a bin full of cells), with the partitions and SRAMs
+outlined in blue and the keep-out in green. The spine's cells spread over
+broad regions of mid-range density, with the ordering point and crossbar
+between the SRAM pairs and groups beside the partitions' crossbar pins; at
+density 0.55 (run ``fulvetta_xbar_closure``) they stood in heaps of 50 to 73%
+around the spine's middle. Drawn by ``flow/fulvetta_xbar/density_image.py``.
 
 Clock tree
 ----------
@@ -40,14 +40,14 @@ Clock tree
    :width: 600
    :alt: Clock H-tree of the top, with the trees below its taps
 
-The clock nets of the routed top of run ``fulvetta_xbar_closure`` as routed.
-The H-tree (thick) runs from the ``clk`` pin at the south edge (red) up the
-trunk to the center, west and east along the arms to a buffer beside each
-partition's ``clk`` pin, and from the hubs beside the center to the register
-taps. The trees below the taps are drawn thin. Some H-tree paths from the hubs
-to the register taps run long detours, and the leaves of target port 0 run in
-a column south of the center. Drawn by ``flow/fulvetta_xbar/clock_image.py``
-from the geometry that ``clock_image_dump.py`` writes.
+The clock nets of the final database of run ``fulvetta_xbar_release`` as
+routed. The H-tree (thick) runs from the ``clk`` pin at the south edge (red)
+up the trunk to the center, west and east along the arms to a buffer beside
+each partition's ``clk`` pin, and from the hubs beside the center to the
+register taps. The trees below the taps are drawn thin. Some H-tree paths
+from the hubs to the register taps still run long detours north and south of
+the center. Drawn by ``flow/fulvetta_xbar/clock_image.py`` from the geometry
+that ``clock_image_dump.py`` writes.
 
 Routed top
 ----------
@@ -56,7 +56,7 @@ Routed top
    :width: 600
    :alt: Routed top
 
-The routed top of run ``fulvetta_xbar_closure``, drawn from its DEF by
+The routed top of run ``fulvetta_xbar_release``, drawn from its DEF by
 ``flow/fulvetta_xbar/routed_image.py``. At this scale only the H-tree's wider
 wires and the power rows show, and the signal wires are too fine to see.
 
@@ -67,5 +67,5 @@ Routed partition
    :width: 300
    :alt: Routed port-agent partition
 
-The partition as signed off (run ``port_agent_closure``), drawn from its GDS
+The partition as signed off (run ``port_agent_closure``, at the same partition inputs as ``port_agent_release``), drawn from its GDS
 by ``flow/port_agent/routed_image.py``.

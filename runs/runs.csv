@@ -52,3 +52,9 @@ fulvetta_xbar_eco_copy,d3035e3,fulvetta_xbar,ECO,-1.043,,-0.005,,,,ECO stage on 
 fulvetta_xbar_closure_grt,d3035e3,fulvetta_xbar,global route,-0.489,,-0.227,,,,H-tree rule and pin buffers; 1243 antenna nets before repair and 6 after (4349 diodes); stopped at the timing gate of -0.30/-0.10 and carried on
 fulvetta_xbar_closure,d3035e3,fulvetta_xbar,sign-off,-1.267,40.62,-0.428,0,0,627870,detailed route 0 violations and 277 antenna nets; fill and final from the detailed route by hand; SIGNOFF OPEN (antenna; slew 1912 pins; capacitance 7 pins; setup; hold on one scan path; port skew 1.155 ns; clock slew 872 ps); DRC and LVS pass
 fulvetta_xbar_closure_eco,27b1914,fulvetta_xbar,ECO,,,,,,,ECO stage on fulvetta_xbar_closure's detailed route: repairs met setup +0.012 and hold +0.050 on their own view; detailed route 119503, 104369 and 100217 violations after three passes; stopped
+fulvetta_xbar_leaf_split,69ff2f5,fulvetta_xbar,global route,-0.738,,-0.221,0,,,tree stage splits 14 register leaves over 150 um (19 drivers); global route with a 50% slew margin stopped in the first repair_design on a stack overflow in OpenSTA's levelizer (before repair -0.738 ns setup at ss and -0.221 ns hold at ff)
+fulvetta_xbar_margin50,69ff2f5,fulvetta_xbar,global route,,,,0,,,tree database of d3035e3 with the 50% slew margin: the same stack overflow in the first repair_design; margin back to 30%
+fulvetta_xbar_margin30,7813e04,fulvetta_xbar,global route,-0.535,,-0.376,0,,,leaf split and 30% slew margin at placement density 0.55: first repair round -0.535 ns setup and -0.376 ns hold with 1236 antenna nets before repair; still in its second round after 40 minutes; stopped
+fulvetta_xbar_density40,a60dcf2,fulvetta_xbar,global route,-0.294,,0.063,0,,,placement density 0.40 with the leaf split and route allowance: first global route 49 s (6 min 28 s at 0.55); both repair rounds and antenna repairs in 774 s; 1299 then 23 antenna nets before repair and 0 after
+port_agent_release,a60dcf2,port_agent,sign-off,1.261,0,0.099,0,0,243090,make signoff from an empty build folder: partition stages to views in about 25 minutes; SIGNOFF PASS (28 checks)
+fulvetta_xbar_release,a60dcf2,fulvetta_xbar,sign-off,-0.240,0.686,0.016,0,0,640220,make signoff from an empty build folder: global route 718 s (0 antenna nets after repair); detailed route 3200 s (0 violations; antenna rounds 228 then 26 then 6 nets); SIGNOFF FAIL (slack: setup 7 endpoints; electrical: slew 118 pins at ss; clocks: clock slew 309 ps on 29 pins; record; antenna open 6 nets); flat timing fails on setup at ss only; clock report fails on skew 0.766 ns and level offset 0.173 ns at ss
