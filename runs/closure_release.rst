@@ -123,8 +123,11 @@ FAIL: 25 checks passed; slack, clocks and electrical failed on the misses
 below, and on the pending rows for capacitance, hold and port skew, under
 which nothing failed any longer; record failed because the figures differ
 from the recorded ones of ``fulvetta_xbar_closure``; antenna stayed open. The
-rows with nothing under them were removed, and ``signoff run --record`` on
-the run's results wrote both levels' figures to ``runs/signoff.csv``.
+rows with nothing under them were removed. ``signoff run --record`` on the
+run's results, with the pending rows as they now stand, wrote both levels'
+figures to ``runs/signoff.csv`` and gave ``port_agent`` SIGNOFF PASS and
+``fulvetta_xbar`` SIGNOFF OPEN (25 passed; open: antenna, slack, clocks,
+electrical, each a listed miss).
 
 Of the project's own checks, scan shift simulation (20 chains, 24,402 flops),
 four-state simulation and the targets passed. Flat timing failed only on
