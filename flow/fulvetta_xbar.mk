@@ -130,14 +130,15 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/global_rout
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_route.md5
 	THREADS=8 $(TOP_STAGE) 5_2_detail_route $(TOP_DIR)/detail_route.tcl
 
-# Repair on the extracted wires, then route the changed nets again. The stage stands apart from
-# the chain to GDS, because its detailed route routes the whole top again: on the routed top at
-# d3035e3 its first three passes left 119,503, 104,369 and 100,217 violations, against 47,108,
-# 24,537 and 23,902 for those of the detailed route stage itself, and it was stopped.
+# Repair on the extracted wires, then route the changed nets again, in the detailed router's
+# incremental mode: it keeps every wire that the stage leaves and routes only the nets without
+# one. On a copy of the routed partition, 122 resized nets started the route at 232 violations
+# (11,119 for a full route) and ended clean, each pass taking about a fifth of a full pass's
+# processor time.
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
 	THREADS=8 $(TOP_STAGE) 5_2_eco $(TOP_DIR)/eco.tcl
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/fill.md5
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/final.md5

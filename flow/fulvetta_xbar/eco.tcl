@@ -14,6 +14,19 @@ set stage_input $::env(TOP_BUILD)/5_2_route.odb
 source $::env(TOP_DIR)/open.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $htree_layers
+
+# The detailed router routes a net without wires along its guides, which the global route stage
+# left in the database. Without them it routes the whole top again, so the stage stops.
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco: $guided nets carry global route guides"
+if {$guided == 0} {
+  error "the routed database carries no global route guides"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner ${spef_base}_$corner.spef
 }
@@ -159,6 +172,143 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
+# delay registers that capture setup misses (useful skew)
+# A register that captures a setup miss gets a clkbuf_2 of its own (one for the misses of each
+# leaf, at their centroid) where that keeps its clock no later than the top's latest register,
+# every path that it launches keeps the setup margin, and every path that it captures keeps the
+# hold margin, after the buffer's delay. The delay is estimated as in the tree stage, at ss, and at
+# ff as eco_skew_fast_ratio of it. On the global routes of run fulvetta_xbar_eco the worst miss,
+# 30 levels from the configuration's slot table to the ordering point's snoop address, came from
+# registers whose mean clock arrivals lie together (4.708 and 4.779 ns, late); the 0.38 ns between
+# the launch and the early capture clock in its report is the 5% derate on the clock paths below
+# their common point. Most such registers are refused by the first condition there.
+proc pin_slack {pin_name min_max} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return 1e9
+  }
+  set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+proc clock_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found ""
+  if {$pin eq "NULL" || $pin eq ""} {
+    return $found
+  }
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set time [sta::time_sta_ui [[$paths next] arrival]]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  return $found
+}
+sta::worst_slack_cmd max
+set latest 0.0
+foreach inst [$block getInsts] {
+  if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    set time [clock_arrival [$inst findITerm CLK]]
+    if {$time ne ""} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+}
+# The registers that capture the misses are gathered by leaf, and each passes or fails the
+# checks on its own, so that the buffer delays only them and not the rest of their leaf.
+set candidates [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_skew_slack] {
+  # The database escapes the brackets of register names, so the instance is found by object.
+  set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+  if {$inst eq "NULL" || ![string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    dict lappend candidates [$net getName] $clock_pin
+  }
+}
+set skew_count 0
+set skew_refused 0
+set skew_registers 0
+dict for {leaf_name clock_pins} $candidates {
+  set net [$block findNet $leaf_name]
+  set sinks {}
+  foreach iterm [lsort -unique $clock_pins] {
+    set inst [$iterm getInst]
+    set time [clock_arrival $iterm]
+    set launch_slack 1e9
+    set hold_slack 1e9
+    foreach other [$inst getITerms] {
+      set name "[$inst getName]/[[$other getMTerm] getName]"
+      if {[$other getSigType] in {POWER GROUND} || [[$other getMTerm] getName] eq "CLK" || [$other getNet] eq "NULL"} {
+        continue
+      }
+      if {[$other isOutputSignal]} {
+        set launch_slack [expr {min($launch_slack, [pin_slack $name max])}]
+      } else {
+        set hold_slack [expr {min($hold_slack, [pin_slack $name min])}]
+      }
+    }
+    lappend sinks [list $iterm $time $launch_slack $hold_slack]
+  }
+  # Each register that fails a check is let go, and the delay is estimated again for the rest.
+  while {[llength $sinks]} {
+    set delay [expr {$leaf_driver_delay + $leaf_driver_load_delay * [llength $sinks]}]
+    set fast_delay [expr {$eco_skew_fast_ratio * $delay}]
+    set kept {}
+    foreach sink $sinks {
+      lassign $sink iterm time launch_slack hold_slack
+      if {$time eq "" || $time + $delay > $latest || $launch_slack < $delay + $eco_skew_setup_margin
+          || $hold_slack < $fast_delay + $eco_skew_hold_margin} {
+        puts [format "eco: %s refused: arrival %s + %.3f ns against %.3f, launch slack %.3f, hold slack %.3f ns" \
+          [[$iterm getInst] getName] $time $delay $latest $launch_slack $hold_slack]
+        incr skew_refused
+      } else {
+        lappend kept $sink
+      }
+    }
+    if {[llength $kept] == [llength $sinks]} {
+      break
+    }
+    set sinks $kept
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach sink $sinks {
+    lassign [[[lindex $sink 0] getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  incr skew_count
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $eco_skew_cell] eco_skew_$skew_count]
+  $cell setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+  $cell setPlacementStatus PLACED
+  set skew_net [odb::dbNet_create $block eco_skew_${skew_count}_clk]
+  $skew_net setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $skew_net
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $skew_net
+  }
+  incr skew_registers [llength $sinks]
+  puts [format "eco: %d registers of leaf %s delayed by about %.3f ns" [llength $sinks] $leaf_name $delay]
+}
+puts "eco: $skew_registers registers under $skew_count new clock buffers, $skew_refused refused"
+
 # repair the rest
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -227,6 +377,18 @@ while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_2_eco_antennas.rpt]
 set drc_count [drt::detailed_route_num_drvs]
 puts "eco: $antenna_nets nets break the antenna rule, $drc_count routing violations left"
+
+# every connected signal net has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] signal nets have no wires after the ECO route, the first [lindex $unrouted 0]"
+}
 
 global_connect
 check_supply_pins

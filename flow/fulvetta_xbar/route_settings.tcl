@@ -30,8 +30,12 @@ set leaf_span_limit 150.0
 # on the routed top at d3035e3 the top's register mean came 0.253 ns after the partitions' at ss
 # and 0.113 ns at ff, against 0.05 ns. The top's register and gate taps therefore aim this much
 # ahead of the partitions' register arrival (late arrivals, as the balancing measures them). The
-# SRAM taps, whose clock pins sit 8 um from their taps, aim at it.
-set route_allowance 0.20
+# SRAM taps, whose clock pins sit 8 um from their taps, aim at it. With 0.20 ns the routed top of
+# run fulvetta_xbar_release (a60dcf2) had its register mean 0.173 ns before the partitions' at ss
+# and 0.033 ns before at ff, so the leaves grew by about 0.03 ns on their routes at ss, not 0.20.
+# The aim of 0.05 ns puts both corners within about 0.03 ns, the ff shift being about 0.38 times
+# the ss shift, and leaves room for the ECO stage's clock driver sizing, which makes leaves earlier.
+set route_allowance 0.05
 # The delay cells go in ahead of a tap buffer, so each drives a single input.
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set fine_delay_cell sky130_fd_sc_hd__clkbuf_2
@@ -115,17 +119,26 @@ set route_hold_limit -0.30
 # routes were repaired, 8,961 diodes put in after the detailed route left the router unconverged
 # after 55 minutes; the routed top at d3035e3 left 277 nets, for which two rounds are planned.
 set route_end_iteration 64
-set route_antenna_rounds 2
+# Two rounds left 6 nets on the routed top of run fulvetta_xbar_release (228, then 26, then 6).
+set route_antenna_rounds 3
 
 # ECO
 # Clock pins may see 150 ps of slew at tt, which is about 0.2 ns at ss.
 set eco_clock_slew_limit 0.20
 
-# The detailed router routes the whole top again after any change: on a routed copy, its first
-# pass after an ECO of 2,364 nets took 20 minutes and left 99,431 violations, as a full route
-# does. Each round of antenna repair after it would cost as much, so none runs, and the antenna
-# repair on the global routes has to leave few nets.
-set eco_antenna_rounds 0
+# Useful skew in the ECO: leaves that capture endpoints below this setup slack at ss are delayed
+# by one clock buffer where their registers' launch and hold slack allow. At ff the buffer's delay
+# is taken as this fraction of its delay at ss (1.652 against 4.384 ns of clock arrival in the
+# sign-off of run fulvetta_xbar_release).
+set eco_skew_slack -0.01
+set eco_skew_cell sky130_fd_sc_hd__clkbuf_2
+set eco_skew_fast_ratio 0.40
+set eco_skew_setup_margin 0.10
+set eco_skew_hold_margin 0.08
+
+# Antenna repair after the ECO's route, in its session, where the router keeps its routes and
+# routes only the nets that the diodes touch. The detailed route stage takes up to three rounds.
+set eco_antenna_rounds 3
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
