@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source $::env(TOP_DIR)/settings.tcl
 source $::env(TOP_DIR)/route_settings.tcl
+source $::env(TOP_DIR)/eco_settings.tcl
 
 # extract the routed wires in a session of their own
 set spef_base $::env(TOP_BUILD)/5_2_route

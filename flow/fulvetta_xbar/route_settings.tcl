@@ -110,7 +110,7 @@ set route_hold_margin 0.08
 # are routed: after two rounds that each reported no setup miss, the global routes read -0.489 ns
 # of setup at ss on the ordering point's busy vector and -0.227 ns of hold at ff on three scan
 # inputs. The ECO stage repairs both on the extracted wires, so detailed routing starts from up to
-# these figures, though that stage stands outside the chain to GDS.
+# these figures.
 set route_setup_limit -0.60
 set route_hold_limit -0.30
 
@@ -121,24 +121,6 @@ set route_hold_limit -0.30
 set route_end_iteration 64
 # Two rounds left 6 nets on the routed top of run fulvetta_xbar_release (228, then 26, then 6).
 set route_antenna_rounds 3
-
-# ECO
-# Clock pins may see 150 ps of slew at tt, which is about 0.2 ns at ss.
-set eco_clock_slew_limit 0.20
-
-# Useful skew in the ECO: leaves that capture endpoints below this setup slack at ss are delayed
-# by one clock buffer where their registers' launch and hold slack allow. At ff the buffer's delay
-# is taken as this fraction of its delay at ss (1.652 against 4.384 ns of clock arrival in the
-# sign-off of run fulvetta_xbar_release).
-set eco_skew_slack -0.01
-set eco_skew_cell sky130_fd_sc_hd__clkbuf_2
-set eco_skew_fast_ratio 0.40
-set eco_skew_setup_margin 0.10
-set eco_skew_hold_margin 0.08
-
-# Antenna repair after the ECO's route, in its session, where the router keeps its routes and
-# routes only the nets that the diodes touch. The detailed route stage takes up to three rounds.
-set eco_antenna_rounds 3
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
