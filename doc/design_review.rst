@@ -390,7 +390,11 @@ synchronizers.
        spread from 4.380 to 5.146 ns at ss (0.766 ns, ``make
        clock-report``) and the top's registers on port paths lie within
        0.362 ns of their mean; the budgets do not add that spread, and the
-       skew limit of 0.7 ns is missed at ss
+       skew limit of 0.7 ns is missed at ss. In run ``fulvetta_xbar_eco``
+       the tap loads spread from 4.725 to 5.308 ns at ss, the skew over
+       both levels is 0.657 ns (met), port registers lie within 0.291 ns,
+       and flat timing meets hold out of the partitions by 0.118 ns at ff;
+       the budgets still do not add the spread
      - Open
 
 These cases held. The request-buffer loop is 4 cycles (partition output
@@ -472,7 +476,11 @@ on every top register on a port path (K1).
        in run ``fulvetta_xbar_release`` the top's mean is 0.173 ns before
        the partitions' at ss (4.604 against 4.777 ns) and 0.033 ns before at
        ff, so the aim overshoots at ss (the leaf split left little growth).
-       Hold on the core ports meets in sign-off and flat timing
+       With an aim of 0.05 ns, run ``fulvetta_xbar_eco`` puts the top's
+       mean 0.055 ns after the partitions' at ss (4.964 against 4.910 ns)
+       and 0.048 ns after at ff: the ss figure misses the 50 ps by 5 ps.
+       Hold on the core ports meets in sign-off and flat timing (out of the
+       partitions +0.118 ns at ff in that run)
      - Open
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so
