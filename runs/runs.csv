@@ -59,4 +59,4 @@ fulvetta_xbar_density40,a60dcf2,fulvetta_xbar,global route,-0.294,,0.063,0,,,pla
 port_agent_release,a60dcf2,port_agent,sign-off,1.261,0,0.099,0,0,243090,make signoff from an empty build folder: partition stages to views in about 25 minutes; SIGNOFF PASS (28 checks)
 fulvetta_xbar_release,a60dcf2,fulvetta_xbar,sign-off,-0.240,0.686,0.016,0,0,640220,make signoff from an empty build folder: global route 718 s (0 antenna nets after repair); detailed route 3200 s (0 violations; antenna rounds 228 then 26 then 6 nets); SIGNOFF FAIL (slack: setup 7 endpoints; electrical: slew 118 pins at ss; clocks: clock slew 309 ps on 29 pins; record; antenna open 6 nets); flat timing fails on setup at ss only; clock report fails on skew 0.766 ns and level offset 0.173 ns at ss
 port_agent_eco,a118a4f,port_agent,sign-off,1.261,0,0.099,0,0,243090,stages of make signoff from an empty build folder; partition unchanged since a60dcf2; SIGNOFF PASS (29 checks)
-fulvetta_xbar_eco,0197ff5,fulvetta_xbar,sign-off,-0.188,0.895,0.047,0,0,640870,stages of make signoff from an empty build folder in parts (to the detailed route at a118a4f; ECO stage at c975174 stopped on a router segmentation fault after 75 min; fill to sign-off at 0197ff5 from the detailed route's database); tap aim 0.05 ns; global route -0.333 ns after repair; detailed route 7477 s (0 violations; antenna rounds 416 then 90 then 25 then 1 net); SIGNOFF FAIL (26 passed; record failed; open: slack 11 endpoints, electrical slew 145 pins at ss, clocks slew 237 ps on 16 pins, antenna 1 net)
+fulvetta_xbar_eco,0197ff5,fulvetta_xbar,sign-off,-0.188,0.895,0.047,0,0,640870,"stages of make signoff from an empty build folder in parts (to the detailed route at a118a4f; ECO stage at c975174 stopped on a router segmentation fault after 75 min; fill to sign-off at 0197ff5 from the detailed route's database); tap aim 0.05 ns; global route -0.333 ns after repair; detailed route 7477 s (0 violations; antenna rounds 416 then 90 then 25 then 1 net); SIGNOFF FAIL (26 passed; record failed; open: slack 11 endpoints, electrical slew 145 pins at ss, clocks slew 237 ps on 16 pins, antenna 1 net)"
