@@ -146,9 +146,10 @@ Figures
 The tap aim of 0.05 ns put the two levels' register means within 0.055 ns at
 ss and 0.048 ns at ff, where 0.05 ns is the limit: the ss figure misses by
 5 ps, with the top later. The skew at ss now meets its limit. Flat timing
-fails at ss in func on the setup miss that sign-off lists; the rest of ``make
-checks`` and ``make views`` ran after this record was written and are in the
-run's log only.
+fails at ss in func on the setup miss that sign-off lists. Scan shift
+simulation (20 chains, 24,402 flops, and the partition's 4 chains), four-state
+simulation of both levels and the targets (7 of 7) pass, and ``make views``
+writes all 24 views.
 
 What was not done
 -----------------
