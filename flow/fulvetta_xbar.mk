@@ -134,14 +134,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_
 # incremental mode: it keeps every wire that the stage leaves and routes only the nets without
 # one. On a copy of the routed partition, 122 resized nets started the route at 232 violations
 # (11,119 for a full route) and ended clean, each pass taking about a fifth of a full pass's
-# processor time. The stage stands apart from the chain to GDS: on the routed top of run
-# fulvetta_xbar_eco it rerouted 1,030 nets around 424 new, resized or moved cells, reached 0
-# violations after 75 minutes, and then stopped on a segmentation fault in the router's write-back
-# of the wires (odb::dbWireEncoder::newPath with a layer rule), before its antenna rounds.
+# processor time. On the routed top of run fulvetta_xbar_eco the stage rerouted 1,030 nets, reached
+# 0 violations after 75 minutes and then stopped on a segmentation fault in the router's
+# write-back of the wires (odb::dbWireEncoder::newPath with a layer rule); eco.tcl says what was
+# changed for it.
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
 	THREADS=8 $(TOP_STAGE) 5_2_eco $(TOP_DIR)/eco.tcl
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/fill.md5
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/final.md5

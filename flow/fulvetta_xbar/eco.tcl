@@ -28,6 +28,12 @@ puts "eco: $guided nets carry global route guides"
 if {$guided == 0} {
   error "the routed database carries no global route guides"
 }
+# The repairs estimate the nets that they make or change from placement. Without an estimate the
+# resizer timed them with wire load models, that is with no wire at all (EST-0027 in run
+# fulvetta_xbar_eco). The extracted parasitics, read after the estimate, replace it on every net
+# that the routed database holds: the worst setup and hold slacks and the 145 slew misses at ss
+# are the same with and without the estimate before them.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner ${spef_base}_$corner.spef
 }
@@ -76,6 +82,11 @@ set split_count 0
 proc split_leaf {net driver} {
   global block split_count
   if {[string match htree_* [$driver getName]]} {
+    return 0
+  }
+  # A copy fed from an H-tree net would change that net's pins and have it routed again.
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || [$input getNonDefaultRule] ne "NULL"} {
     return 0
   }
   set loads {}
@@ -155,6 +166,11 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set inst [$driver getInst]
+    # The H-tree's buffers and delay cells are balanced against each other and keep their sizes.
+    if {[string match htree_* [$inst getName]]} {
+      incr stuck
+      continue
+    }
     set size [lsearch $clock_sizes [[$inst getMaster] getName]]
     if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
       replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
@@ -233,7 +249,8 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   }
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  # Registers on an H-tree net are left, so that the H-tree keeps its pins and wires.
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
     dict lappend candidates [$net getName] $clock_pin
   }
 }
@@ -355,6 +372,13 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# An H-tree net that the repairs touched anyway is routed again as a plain net, and named.
+dict for {name net} $touched {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "eco: H-tree net $name routed again without its rule"
+    $net setNonDefaultRule NULL
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -363,6 +387,24 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted around $changed_cells new, resized or moved cells"
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_2_eco_congestion.rpt
+
+# give the H-tree's rule a layer rule on li1
+# The router writes every net back, those that it kept as well, and writes the H-tree nets' pin
+# connections on li1 with their rule's layer rule there, which the rule from the global route
+# stage lacks: on a copy of the routed top, an incremental route of one plain net stopped on a
+# segmentation fault in odb::dbWireEncoder::newPath, as the stage did in run fulvetta_xbar_eco,
+# and ended clean with a li1 layer rule of the layer's own width and spacing.
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$rule getLayerRule $layer] eq "NULL"} {
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [$layer getSpacing]
+      puts "eco: rule [$rule getName] gets a layer rule on [$layer getName]"
+    }
+  }
+}
 
 # route the changed nets
 set route_args [list -output_drc $::env(TOP_BUILD)/reports/5_2_eco_drc.rpt \

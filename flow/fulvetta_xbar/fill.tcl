@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source $::env(TOP_DIR)/settings.tcl
 source $::env(TOP_DIR)/route_settings.tcl
-set stage_input $::env(TOP_BUILD)/5_2_route.odb
+set stage_input $::env(TOP_BUILD)/5_2_eco.odb
 source $::env(TOP_DIR)/open.tcl
 
 # fill empty sites
