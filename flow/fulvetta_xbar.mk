@@ -141,7 +141,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
 	THREADS=8 $(TOP_STAGE) 5_2_eco $(TOP_DIR)/eco.tcl
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/stamps/fill.md5
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/final.md5
