@@ -28,15 +28,16 @@ puts "eco: $guided nets carry global route guides"
 if {$guided == 0} {
   error "the routed database carries no global route guides"
 }
-# The repairs estimate the nets that they make or change from placement. Without an estimate the
+# The repairs estimate the nets that they make or change from placement. Without a source the
 # resizer timed them with wire load models, that is with no wire at all (EST-0027 in run
-# fulvetta_xbar_eco). The extracted parasitics, read after the estimate, replace it on every net
-# that the routed database holds: the worst setup and hold slacks and the 145 slew misses at ss
-# are the same with and without the estimate before them.
-estimate_parasitics -placement
+# fulvetta_xbar_eco). The source is set without an estimate, so the extracted parasitics stay on
+# every other net; estimate_parasitics -placement before the SPEF made the resizer stop on the
+# nets that the clock steps below change (EST-0104, inconsistent parasitics state). On a copy
+# of the routed top this way gave the same slacks before repair as the SPEF alone.
 foreach corner {slow fast} {
   read_spef -corner $corner ${spef_base}_$corner.spef
 }
+est::set_parasitics_src placement
 report_stage_timing $::env(TOP_BUILD)/reports/5_2_eco_before.rpt "routed, before repair"
 
 # note every instance and the pins of every net as they stand
