@@ -328,9 +328,141 @@ dict for {leaf_name clock_pins} $candidates {
 }
 puts "eco: $skew_registers registers under $skew_count new clock buffers, $skew_refused refused"
 
+# a diode beside each pin that breaks the antenna rule on the routed wires
+# The repair adds no diode to a net that has one (GRT-0243), and a wire on a lower layer can
+# still reach a gate before the layer that joins the diode is made: in runs fulvetta_xbar_eco and
+# fulvetta_xbar_eco2 one net kept 603 against 400 on met1 at u_ordering_point/snp_addr[76]/D
+# through the detailed route's and the ECO's three repair rounds. Each pin that the checker names
+# on the routed database gets a diode of its own beside its cell, and its net is routed again with
+# the others below.
+set pin_report $::env(TOP_BUILD)/reports/5_2_eco_antennas_routed.rpt
+set routed_antennas [check_antennas -report_file $pin_report]
+set violated [dict create]
+if {$routed_antennas > 0} {
+  set handle [open $pin_report r]
+  set pin_name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Net:} $line]} {
+      set pin_name ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin_name $name
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set violated $pin_name 1
+    }
+  }
+  close $handle
+  if {![dict size $violated]} {
+    error "check_antennas found $routed_antennas nets and $pin_report names no violated pin"
+  }
+}
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+foreach pin_name [dict keys $violated] {
+  # The report escapes the brackets of register names, as the database does.
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "antenna pin $pin_name not found"
+  }
+  incr diode_count
+  set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
+  $diode setLocation {*}[[$iterm getInst] getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  puts "eco: diode eco_diode_$diode_count beside $pin_name"
+}
+puts "eco: $routed_antennas nets break the antenna rule on the routed wires, $diode_count diodes placed"
+
+# give each load of a buffered constant its own tie cell
+# A tie cell that drives a buffer makes a constant net that the resizer leaves alone, however long
+# it is: in run fulvetta_xbar_eco2 the target ports' ret_kind[0] and ret_kind[2] (a conb_1 through
+# a buf_4 to the four destinations' lane arbiters, 0.3 pF of wire) were all 13 slew misses at tt
+# and all 5 at ff (1.33 ns at ss). Each load gets a conb_1 beside it, and the buffer, the diodes
+# on its net and a tie cell left without loads go.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_count 0
+set tie_nets 0
+set constant_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sky130_fd_sc_hd__buf_* $master] && ![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+    continue
+  }
+  set tie_iterm [$input getFirstOutput]
+  if {$tie_iterm eq "NULL" || [[[$tie_iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
+      || [llength [$output getBTerms]] || [$inst isDoNotTouch] || [$output isDoNotTouch]} {
+    continue
+  }
+  # Only a constant whose loads see more slew than repair_design allows is split.
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {$worst > $eco_tie_slew} {
+    lappend constant_buffers [$inst getName]
+  }
+}
+foreach name $constant_buffers {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set tie_iterm [$input getFirstOutput]
+  set tie_pin [[$tie_iterm getMTerm] getName]
+  set diodes {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] eq $antenna_diode} {
+      lappend diodes $load
+      continue
+    }
+    incr tie_count
+    set tie [odb::dbInst_create $block $tie_master eco_tie_$tie_count]
+    set box [$iterm getBBox]
+    $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block eco_tie_${tie_count}_net]
+    [$tie findITerm $tie_pin] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  puts "eco: constant net [$output getName] from [[$tie_iterm getInst] getName]/$tie_pin split to its loads"
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+  set others 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    set old_tie [$tie_iterm getInst]
+    odb::dbNet_destroy $input
+    odb::dbInst_destroy $old_tie
+  }
+  incr tie_nets
+}
+puts "eco: $tie_nets buffered constant nets split, $tie_count tie cells placed"
+
 # repair the rest
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # legalize only what the repairs made or resized
