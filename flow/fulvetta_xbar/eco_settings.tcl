@@ -17,12 +17,3 @@ set eco_skew_hold_margin 0.08
 # Antenna repair after the ECO's route, in its session, where the router keeps its routes and
 # routes only the nets that the diodes touch. The detailed route stage takes up to three rounds.
 set eco_antenna_rounds 3
-
-# Setup margin of the ECO's timing repair. It times the nets that it changes on placement
-# estimates: in run fulvetta_xbar_eco2 its repair ended at +0.052 ns at ss on them, and the
-# extracted wires of the same database gave -0.118 ns.
-set eco_setup_margin 0.20
-
-# A buffered constant is split to tie cells at its loads when a load sees more slew than this at
-# ss, the SDC's 0.5 ns less the 20% margin of the ECO's repair_design.
-set eco_tie_slew 0.40
