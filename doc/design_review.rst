@@ -394,7 +394,10 @@ synchronizers.
        the tap loads spread from 4.725 to 5.308 ns at ss, the skew over
        both levels is 0.657 ns (met), port registers lie within 0.291 ns,
        and flat timing meets hold out of the partitions by 0.118 ns at ff;
-       the budgets still do not add the spread
+       the budgets still do not add the spread. In run
+       ``fulvetta_xbar_eco2`` (ECO stage in the chain) the skew is 0.655 ns
+       at ss, port registers lie within 0.270 ns, and hold out of the
+       partitions meets by 0.117 ns at ff
      - Open
 
 These cases held. The request-buffer loop is 4 cycles (partition output
@@ -480,7 +483,12 @@ on every top register on a port path (K1).
        mean 0.055 ns after the partitions' at ss (4.964 against 4.910 ns)
        and 0.048 ns after at ff: the ss figure misses the 50 ps by 5 ps.
        Hold on the core ports meets in sign-off and flat timing (out of the
-       partitions +0.118 ns at ff in that run)
+       partitions +0.118 ns at ff in that run). The ECO stage of run
+       ``fulvetta_xbar_eco2`` leaves the H-tree as built and moves the means
+       by 1 ps (0.054 ns at ss, 4.963 against 4.910 ns; 0.047 ns at ff).
+       A straight line through the release run (aim 0.20 ns) and run
+       ``fulvetta_xbar_eco`` (aim 0.05 ns) puts an aim of about 0.086 ns at
+       about 0 ns at ss and 0.03 ns at ff (not run)
      - Open
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so

@@ -51,7 +51,7 @@ fulvetta_xbar_fence,43d27b8,fulvetta_xbar,global route,-1.018,,-0.443,,,,lane re
 fulvetta_xbar_eco_copy,d3035e3,fulvetta_xbar,ECO,-1.043,,-0.005,,,,ECO stage on a copy of the first routed top: 2364 nets rerouted; its detailed route began with 99431 violations after 20 minutes (a whole route); stopped
 fulvetta_xbar_closure_grt,d3035e3,fulvetta_xbar,global route,-0.489,,-0.227,,,,H-tree rule and pin buffers; 1243 antenna nets before repair and 6 after (4349 diodes); stopped at the timing gate of -0.30/-0.10 and carried on
 fulvetta_xbar_closure,d3035e3,fulvetta_xbar,sign-off,-1.267,40.62,-0.428,0,0,627870,detailed route 0 violations and 277 antenna nets; fill and final from the detailed route by hand; SIGNOFF OPEN (antenna; slew 1912 pins; capacitance 7 pins; setup; hold on one scan path; port skew 1.155 ns; clock slew 872 ps); DRC and LVS pass
-fulvetta_xbar_closure_eco,27b1914,fulvetta_xbar,ECO,,,,,,,ECO stage on fulvetta_xbar_closure's detailed route: repairs met setup +0.012 and hold +0.050 on their own view; detailed route 119503, 104369 and 100217 violations after three passes; stopped
+fulvetta_xbar_closure_eco,27b1914,fulvetta_xbar,ECO,,,,,,,"ECO stage on fulvetta_xbar_closure's detailed route: repairs met setup +0.012 and hold +0.050 on their own view; detailed route 119503, 104369 and 100217 violations after three passes; stopped"
 fulvetta_xbar_leaf_split,69ff2f5,fulvetta_xbar,global route,-0.738,,-0.221,0,,,tree stage splits 14 register leaves over 150 um (19 drivers); global route with a 50% slew margin stopped in the first repair_design on a stack overflow in OpenSTA's levelizer (before repair -0.738 ns setup at ss and -0.221 ns hold at ff)
 fulvetta_xbar_margin50,69ff2f5,fulvetta_xbar,global route,,,,0,,,tree database of d3035e3 with the 50% slew margin: the same stack overflow in the first repair_design; margin back to 30%
 fulvetta_xbar_margin30,7813e04,fulvetta_xbar,global route,-0.535,,-0.376,0,,,leaf split and 30% slew margin at placement density 0.55: first repair round -0.535 ns setup and -0.376 ns hold with 1236 antenna nets before repair; still in its second round after 40 minutes; stopped
@@ -60,3 +60,7 @@ port_agent_release,a60dcf2,port_agent,sign-off,1.261,0,0.099,0,0,243090,make sig
 fulvetta_xbar_release,a60dcf2,fulvetta_xbar,sign-off,-0.240,0.686,0.016,0,0,640220,make signoff from an empty build folder: global route 718 s (0 antenna nets after repair); detailed route 3200 s (0 violations; antenna rounds 228 then 26 then 6 nets); SIGNOFF FAIL (slack: setup 7 endpoints; electrical: slew 118 pins at ss; clocks: clock slew 309 ps on 29 pins; record; antenna open 6 nets); flat timing fails on setup at ss only; clock report fails on skew 0.766 ns and level offset 0.173 ns at ss
 port_agent_eco,a118a4f,port_agent,sign-off,1.261,0,0.099,0,0,243090,stages of make signoff from an empty build folder; partition unchanged since a60dcf2; SIGNOFF PASS (29 checks)
 fulvetta_xbar_eco,0197ff5,fulvetta_xbar,sign-off,-0.188,0.895,0.047,0,0,640870,"stages of make signoff from an empty build folder in parts (to the detailed route at a118a4f; ECO stage at c975174 stopped on a router segmentation fault after 75 min; fill to sign-off at 0197ff5 from the detailed route's database); tap aim 0.05 ns; global route -0.333 ns after repair; detailed route 7477 s (0 violations; antenna rounds 416 then 90 then 25 then 1 net); SIGNOFF FAIL (26 passed; record failed; open: slack 11 endpoints, electrical slew 145 pins at ss, clocks slew 237 ps on 16 pins, antenna 1 net)"
+port_agent_eco2,a56e34d,port_agent,sign-off,1.261,0,0.099,0,0,243090,partition sign-off alone on the build folder of run port_agent_eco (inputs unchanged since a118a4f); SIGNOFF PASS (29 checks)
+fulvetta_xbar_eco2,8016860,fulvetta_xbar,sign-off,-0.118,0.280,0.047,0,0,643664,"ECO stage at 8016860 in the chain on the detailed route of run fulvetta_xbar_eco (5310 s; 975 nets rerouted; route 7060 to 0 violations; antenna rounds 18 then 2 then 1 then 1 net); fill at be15838 put back 144 H-tree wires; SIGNOFF FAIL with --record (24 passed; failed: routing and drc on one met4 spacing miss made by the fill rule, clocks on a pending row with nothing under it; open: slack 4 endpoints, electrical slew 81 pins at ss, antenna 1 net); clock report fails on level offset 0.054 ns at ss"
+fulvetta_xbar_eco3,5649e8f,fulvetta_xbar,ECO stage (stopped),,,,,,,"ECO stage with tie cells at buffered constants' loads, a diode beside the routed antenna pin and 0.20 ns setup margin: route reached 0 violations, then repair_antennas stopped on a segmentation fault in dbInst::getBBox; reverted at 43b6d28"
+fulvetta_xbar_eco2b,20be578,fulvetta_xbar,sign-off,-0.122,,0.046,0,0,,"ECO database of run fulvetta_xbar_eco2 with the second fill rule (5 H-tree wires put back, 7 moved ones kept); sign-off parasitics fail on htree_reg_sw1_0_clk (open); rule reverted at a14a142"
