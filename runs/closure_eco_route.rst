@@ -7,7 +7,7 @@ segmentation fault while writing its wires back. This record gives the cause
 of that fault, the changes that put the stage back into the chain, and the
 runs that judged them.
 
-Both runs start from the build folder of run ``fulvetta_xbar_eco``: the
+The runs start from the build folder of run ``fulvetta_xbar_eco``: the
 partition and the top up to the detailed route (``5_2_route.odb``) are that
 run's, built at a118a4f from an empty build folder, and no input of those
 stages changed since (``make`` found every stamp up to the detailed route in
@@ -36,22 +36,23 @@ A copy of the routed top, with the wire of one plain net taken off and
 routed again in the detailed router's incremental mode, stopped on the same
 segmentation fault in ``odb::dbWireEncoder::newPath``, after its route had
 reached 0 violations. The router writes every net back, those that it kept
-as well. It writes the pin connections of the H-tree nets on li1 with the
-layer rule of their non-default rule on li1, and the rule that the global
-route stage makes (``htree_clock``) names met1 to met5 only, so the router
-passed a null layer rule. The same copy with a li1 layer rule of the layer's
-own width and spacing added to the rule routed and wrote back cleanly. The
-ECO stage now adds that layer rule before its route.
+as well, and the fault is a null layer rule: the H-tree's rule that the
+global route stage makes (``htree_clock``) names met1 to met5, and li1 is
+the one routing layer without a layer rule in it. The same copy with a li1
+layer rule of the layer's own width and spacing added to the rule routed
+and wrote back cleanly. The ECO stage now adds that layer rule before its
+route.
 
 The same copy showed a second effect of the write-back: 8 of the 146 H-tree
 nets, all SRAM tap nets, came back with met4 segments 0.6 um wide where the
 detailed route had left them at 0.3 um, near their pins. The router does not
 know, for a net that it read from the database, which segments narrow to
-the default width. The other 56,329 signal nets came back shape for shape.
-The fill stage therefore puts back, from the detailed route's database, the
-wire of each H-tree net that the ECO's router rewrote with other widths
-alone (``flow/fulvetta_xbar/htree_wires.py`` finds them: same vias, same
-segments, other widths or extensions).
+the default width. The other 56,474 signal nets, all but the one routed
+again, came back shape for shape. The fill stage therefore puts back, from
+the detailed route's database, the wire of each H-tree net whose pins the
+ECO left as they were (be15838). A narrower rule, which puts back only the
+nets with the same vias and segments, was tried in run
+``fulvetta_xbar_eco2b`` and reverted (below).
 
 Changes
 -------
@@ -132,8 +133,8 @@ hold endpoints (2 buffers), and took the wires off 975 nets around 394 new,
 resized or moved cells. Its route went from 7,060 violations to 0 in 13
 passes; the antenna rounds then took 18 nets to 2 (113 diodes), 1 (19
 diodes) and 1 (2 diodes), each round's route ending at 0 violations. Fill
-put back 144 H-tree wires and kept 2 whose pins the antenna rounds had
-changed. The final stage's timing on the extracted wires: -0.118 ns of
+put back 144 H-tree wires and kept 2 whose pins had changed in the ECO
+stage. The final stage's timing on the extracted wires: -0.118 ns of
 setup at ss, +0.047 ns of hold at ff.
 
 Sign-off (``--record``): SIGNOFF FAIL, 24 checks passed (LVS, IR, power,
@@ -238,8 +239,17 @@ Fill put back 5 H-tree wires and kept 7 that the ECO's router had moved
 ``htree_sram_1_lo_clk0_1_clk`` and three SRAM tap nets). The final stage
 gave -0.122 ns of setup at ss and +0.046 ns of hold at ff on the extracted
 wires. Sign-off's ``parasitics`` check failed at every corner: 1 of 56,565
-loaded nets, ``htree_reg_sw1_0_clk``, has partial parasitics, so the ECO's
-own wire of that net is open. The ECO's router had moved a part of this
+loaded nets, ``htree_reg_sw1_0_clk``, has partial parasitics. Its
+``routing`` check found the net open (``htree_reg_sw1_0/X`` does not reach
+``htree_delay_9/A``) and a met4 minimum-area miss on it at (1062.140,
+938.060) um, and LVS found it in 2 pieces: the ECO's own wire of that net
+is open. The GDS check found the same met4 minimum-area miss (m4.4a),
+and the met4 spacing miss of run ``fulvetta_xbar_eco2`` was gone. Verdict:
+SIGNOFF FAIL, 23 checks passed; failed ``routing``, ``drc``, ``lvs`` and
+``parasitics``; open on the same setup, slew and antenna items as run
+``fulvetta_xbar_eco2`` (setup -0.122 ns at ss). Its ``--record`` figures
+were not kept: ``runs/signoff.csv`` holds those of run
+``fulvetta_xbar_eco2``, the run of the committed flow. The ECO's router had moved a part of this
 H-tree net that it read from the database, and neither its wire (open) nor
 the detailed route's (one met4 spacing miss against a net that the ECO
 routed beside it) is clean. The second rule was reverted. The next attempt

@@ -63,4 +63,4 @@ fulvetta_xbar_eco,0197ff5,fulvetta_xbar,sign-off,-0.188,0.895,0.047,0,0,640870,"
 port_agent_eco2,a56e34d,port_agent,sign-off,1.261,0,0.099,0,0,243090,partition sign-off alone on the build folder of run port_agent_eco (inputs unchanged since a118a4f); SIGNOFF PASS (29 checks)
 fulvetta_xbar_eco2,8016860,fulvetta_xbar,sign-off,-0.118,0.280,0.047,0,0,643664,"ECO stage at 8016860 in the chain on the detailed route of run fulvetta_xbar_eco (5310 s; 975 nets rerouted; route 7060 to 0 violations; antenna rounds 18 then 2 then 1 then 1 net); fill at be15838 put back 144 H-tree wires; SIGNOFF FAIL with --record (24 passed; failed: routing and drc on one met4 spacing miss made by the fill rule, clocks on a pending row with nothing under it; open: slack 4 endpoints, electrical slew 81 pins at ss, antenna 1 net); clock report fails on level offset 0.054 ns at ss"
 fulvetta_xbar_eco3,5649e8f,fulvetta_xbar,ECO stage (stopped),,,,,,,"ECO stage with tie cells at buffered constants' loads, a diode beside the routed antenna pin and 0.20 ns setup margin: route reached 0 violations, then repair_antennas stopped on a segmentation fault in dbInst::getBBox; reverted at 43b6d28"
-fulvetta_xbar_eco2b,20be578,fulvetta_xbar,sign-off,-0.122,,0.046,0,0,,"ECO database of run fulvetta_xbar_eco2 with the second fill rule (5 H-tree wires put back, 7 moved ones kept); sign-off parasitics fail on htree_reg_sw1_0_clk (open); rule reverted at a14a142"
+fulvetta_xbar_eco2b,20be578,fulvetta_xbar,sign-off,-0.122,,0.046,0,0,,"ECO database of run fulvetta_xbar_eco2 with the second fill rule (5 H-tree wires put back, 7 moved ones kept); SIGNOFF FAIL (23 passed; routing, drc, lvs and parasitics fail on htree_reg_sw1_0_clk, open, with a met4 minimum-area miss); rule reverted at a14a142"
