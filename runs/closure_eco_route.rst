@@ -196,7 +196,7 @@ the targets (7 of 7) pass; flat timing fails at func ss on the setup miss
 (-0.118 ns), and the clock report fails only on the level offset at ss.
 
 The worst setup path, from ``u_config_sync/cfg_slot_table[17]`` to
-``u_ordering_point/snp_addr[103]``, has 11.13 ns of data path in 40 cells;
+``u_ordering_point/snp_addr[103]``, has 11.13 ns of data path in about 40 cells;
 its capture register sits behind the ECO's clock buffer ``eco_skew_1``,
 which adds 0.176 ns where the stage estimated 0.308 ns. The launch clock
 arrives at 4.888 ns and the capture clock at 4.561 ns (early, after the 5%
