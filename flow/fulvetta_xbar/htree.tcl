@@ -153,9 +153,14 @@ note [format "trunk from %.2f %.2f to %.2f %.2f um" $pin_x $pin_y $pin_x $center
 # center drivers
 # The trunk ends in three buffers side by side, one for each arm and one for the top's hubs. A
 # single buffer there carried 0.36 pF and gave a 0.54 ns slew, over the 0.5 ns limit.
+# A trunk longer than a segment gets its repeaters evenly spaced, so that the last drives the same
+# length as the others.
 set trunk_length [expr {$center_y - $pin_y - 3.0}]
-if {$trunk_length > $htree_segment} {
-  set trunk_net [add_path htree_trunk [list $pin_x [expr {$pin_y + 3.0}]] [list $pin_x [expr {$center_y - $htree_segment}]] $root_net]
+set trunk_count [expr {max(1, int(ceil($trunk_length / $htree_segment - 0.05)))}]
+if {$trunk_count > 1} {
+  set trunk_end [expr {$pin_y + 3.0 + $trunk_length * ($trunk_count - 1) / $trunk_count}]
+  set trunk_net [add_path htree_trunk [list $pin_x [expr {$pin_y + 3.0}]] [list $pin_x $trunk_end] $root_net]
+  note [format "trunk in %d segments of %.0f um" $trunk_count [expr {$trunk_length / $trunk_count}]]
 } else {
   set trunk_net $root_net
 }
@@ -238,15 +243,29 @@ foreach group [dict keys $groups] {
     dict set groups ${group}$part [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
   }
 }
+# An edge with less than sram_tap_clearance of core beyond it is left out (route_settings.tcl).
+set core [$block getCoreArea]
 foreach iterm $sram_sinks {
   set inst [$iterm getInst]
   set macro [$inst getBBox]
   lassign [box_center [$iterm getBBox]] x y
-  set edges [list \
-    [list [expr {$y - [microns [$macro yMin]]}] $x [expr {[microns [$macro yMin]] - $sram_tap_offset}]] \
-    [list [expr {[microns [$macro yMax]] - $y}] $x [expr {[microns [$macro yMax]] + $sram_tap_offset}]] \
-    [list [expr {$x - [microns [$macro xMin]]}] [expr {[microns [$macro xMin]] - $sram_tap_offset}] $y] \
-    [list [expr {[microns [$macro xMax]] - $x}] [expr {[microns [$macro xMax]] + $sram_tap_offset}] $y]]
+  set edges {}
+  foreach {distance tap_x tap_y clearance} [list \
+      [expr {$y - [microns [$macro yMin]]}] $x [expr {[microns [$macro yMin]] - $sram_tap_offset}] \
+        [microns [expr {[$macro yMin] - [$core yMin]}]] \
+      [expr {[microns [$macro yMax]] - $y}] $x [expr {[microns [$macro yMax]] + $sram_tap_offset}] \
+        [microns [expr {[$core yMax] - [$macro yMax]}]] \
+      [expr {$x - [microns [$macro xMin]]}] [expr {[microns [$macro xMin]] - $sram_tap_offset}] $y \
+        [microns [expr {[$macro xMin] - [$core xMin]}]] \
+      [expr {[microns [$macro xMax]] - $x}] [expr {[microns [$macro xMax]] + $sram_tap_offset}] $y \
+        [microns [expr {[$core xMax] - [$macro xMax]}]]] {
+    if {$clearance >= $sram_tap_clearance} {
+      lappend edges [list $distance $tap_x $tap_y]
+    }
+  }
+  if {![llength $edges]} {
+    error "no edge of [$inst getName] has $sram_tap_clearance um of core beyond it"
+  }
   lassign [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2] tap_x tap_y
   set half [lindex [split [$inst getName] /] 0]
   set group "sram_[string map {u_tagram {}} $half]_[[$iterm getMTerm] getName]"

@@ -3,14 +3,24 @@
 set scan_flop_pattern {sky130_fd_sc_hd__s*df*}
 
 # H-tree
-# At ss a clkbuf_16 costs about 0.3 ns a stage whatever its wire, and it drives 1.2 mm of clock
-# wire with a slew well under the limit. Repeaters every 300 um put the partition taps at 3.43 ns,
-# so the tree takes as few stages as that length allows. Partition taps sit 10 um inside the spine
-# from the partition's clk pin, and SRAM taps 8 um outside the macro edge at the clock pin.
+# At ss a clkbuf_16 costs about 0.3 ns a stage whatever its wire. Repeaters every 300 um put the
+# partition taps at 3.43 ns, so the tree takes as few stages as its slew allows. With a repeater
+# every 1,200 um, the routed top of run fulvetta_xbar_eco2 had 0.589 ns of slew at ss at the end of
+# the trunk (1,105 um apart, 1,387 um of global route, driven from the root alone) and 0.607 and
+# 0.612 ns at the ends of the two paths to the south SRAMs' clk1 taps (1,238 and 1,249 um apart,
+# 1,497 and 2,153 um of route), against the 0.5 ns limit; no path under 1,000 um apart broke it.
+# Paths longer than 1,000 um now get a repeater every 1,000 um or less, evenly spaced, the trunk
+# too. Partition taps sit 10 um inside the spine from the partition's clk pin, and SRAM taps 8 um
+# outside the macro edge nearest the clock pin, among the edges with at least
+# sram_tap_clearance of core beyond them. The south SRAMs' bottom edges lie 51.8 um from the die
+# edge, and the route to a clk1 tap below one of them ran around the macro's far side and back
+# along that strip (2,153 um for 1,249 um apart, above); their clk1 taps now go beside the macro's
+# edge on the spine, 29 um from the pin.
 set htree_buffer sky130_fd_sc_hd__clkbuf_16
-set htree_segment 1200.0
+set htree_segment 1000.0
 set partition_tap_offset 10.0
 set sram_tap_offset 8.0
+set sram_tap_clearance 60.0
 set reg_tap_sinks 800
 set south_band_height 200.0
 
@@ -33,9 +43,11 @@ set leaf_span_limit 150.0
 # SRAM taps, whose clock pins sit 8 um from their taps, aim at it. With 0.20 ns the routed top of
 # run fulvetta_xbar_release (a60dcf2) had its register mean 0.173 ns before the partitions' at ss
 # and 0.033 ns before at ff, so the leaves grew by about 0.03 ns on their routes at ss, not 0.20.
-# The aim of 0.05 ns puts both corners within about 0.03 ns, the ff shift being about 0.38 times
-# the ss shift, and leaves room for the ECO stage's clock driver sizing, which makes leaves earlier.
-set route_allowance 0.05
+# With 0.05 ns the routed top of run fulvetta_xbar_eco2, after the ECO stage's clock driver sizing,
+# had its register mean 0.054 ns after the partitions' at ss and 0.047 ns after at ff. Between the
+# two runs the offset moved 1.51 times the aim at ss and 0.53 times at ff, so an aim of 0.10 ns
+# puts them at about -0.02 ns at ss and +0.02 ns at ff, the least for the worse of the two.
+set route_allowance 0.10
 # The delay cells go in ahead of a tap buffer, so each drives a single input.
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set fine_delay_cell sky130_fd_sc_hd__clkbuf_2
