@@ -328,9 +328,222 @@ dict for {leaf_name clock_pins} $candidates {
 }
 puts "eco: $skew_registers registers under $skew_count new clock buffers, $skew_refused refused"
 
+# slew of a pin at ss, as the extracted wires give it, or 0 without one
+proc iterm_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return 0.0
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    return 0.0
+  }
+  return $slew
+}
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc point_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# a diode beside each pin that breaks the antenna rule on the routed wires
+# The repair adds no diode to a net that has one (GRT-0243), and a wire on a lower layer can
+# still reach a gate before the layer that joins the diode is made: in runs fulvetta_xbar_eco and
+# fulvetta_xbar_eco2 one net kept 603 against 400 on met1 at u_ordering_point/snp_addr[76]/D
+# through the detailed route's and the ECO's three repair rounds. Each pin that the checker names
+# on the routed database gets a diode of its own beside its cell, and its net is routed again with
+# the others below.
+set pin_report $::env(TOP_BUILD)/reports/5_2_eco_antennas_routed.rpt
+set routed_antennas [check_antennas -report_file $pin_report]
+set violated [dict create]
+if {$routed_antennas > 0} {
+  set handle [open $pin_report r]
+  set pin_name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Net:} $line]} {
+      set pin_name ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin_name $name
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set violated $pin_name 1
+    }
+  }
+  close $handle
+  if {![dict size $violated]} {
+    error "check_antennas found $routed_antennas nets and $pin_report names no violated pin"
+  }
+}
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+foreach pin_name [dict keys $violated] {
+  # The report escapes the brackets of register names, as the database does.
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "antenna pin $pin_name not found"
+  }
+  incr diode_count
+  set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
+  $diode setLocation {*}[[$iterm getInst] getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  puts "eco: diode eco_diode_$diode_count beside $pin_name"
+}
+puts "eco: $routed_antennas nets break the antenna rule on the routed wires, $diode_count diodes placed"
+
+# give the far loads of a buffered constant tie cells of their own
+# A tie cell that drives a buffer makes a constant net that the resizer leaves alone, however long
+# it is: in run fulvetta_xbar_eco2 the target ports' ret_kind[0] and ret_kind[2] (a conb_1 through
+# a buf_4 to the four destinations' lane arbiters, 0.3 pF of wire) were all 13 slew misses at tt
+# and all 5 at ff (1.33 ns at ss). The load nearest the buffer stays on it, each other load gets
+# a conb_1 at its pin, and each diode on the net goes to the net of the load nearest it. No cell
+# is removed: in run fulvetta_xbar_eco3, which removed the buffers, diodes and a tie cell here,
+# the antenna repair after the route stopped on a segmentation fault in dbInst::getBBox.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_count 0
+set tie_nets 0
+set constant_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sky130_fd_sc_hd__buf_* $master] && ![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+    continue
+  }
+  set tie_iterm [$input getFirstOutput]
+  if {$tie_iterm eq "NULL" || [[[$tie_iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
+      || [llength [$output getBTerms]] || [$inst isDoNotTouch] || [$output isDoNotTouch]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [iterm_slew $iterm])}]
+    }
+  }
+  if {$worst > $eco_tie_slew} {
+    lappend constant_buffers [$inst getName]
+  }
+}
+foreach name $constant_buffers {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm X] getNet]
+  set tie_iterm [[[$inst findITerm A] getNet] getFirstOutput]
+  set tie_pin [[$tie_iterm getMTerm] getName]
+  set origin [iterm_point [$inst findITerm X]]
+  set loads {}
+  set diodes {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend diodes $iterm
+    } else {
+      lappend loads [list [point_distance $origin [iterm_point $iterm]] $iterm]
+    }
+  }
+  set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+  set anchors [list [list [iterm_point [lindex $loads 0]] $output]]
+  foreach iterm [lrange $loads 1 end] {
+    incr tie_count
+    set point [iterm_point $iterm]
+    set tie [odb::dbInst_create $block $tie_master eco_tie_$tie_count]
+    $tie setLocation {*}$point
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block eco_tie_${tie_count}_net]
+    [$tie findITerm $tie_pin] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    lappend anchors [list $point $tie_net]
+  }
+  foreach iterm $diodes {
+    set point [iterm_point $iterm]
+    set best [lindex $anchors 0]
+    foreach anchor $anchors {
+      if {[point_distance $point [lindex $anchor 0]] < [point_distance $point [lindex $best 0]]} {
+        set best $anchor
+      }
+    }
+    if {[lindex $best 1] ne $output} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+    }
+  }
+  puts "eco: constant net [$output getName] from [[$tie_iterm getInst] getName]/$tie_pin split to [llength $anchors] nets"
+  incr tie_nets
+}
+puts "eco: $tie_nets buffered constant nets split, $tie_count tie cells placed"
+
+# buffer long signal nets halfway to their far loads
+# The far half of a net's loads, by distance from its driver, moves to a buffer placed halfway
+# from the driver to their centroid, so that each of the two nets has about half the wire.
+set split_master [[ord::get_db] findMaster $eco_split_buffer]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]
+      || [$net isDoNotTouch] || ![dict exists $pins_before [$net getName]]
+      || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [iterm_slew $iterm])}]
+    }
+  }
+  if {$worst > $eco_split_slew} {
+    lappend long_nets [list $net $worst]
+  }
+}
+set long_count 0
+foreach entry $long_nets {
+  lassign $entry net worst
+  set origin [iterm_point [$net getFirstOutput]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [point_distance $origin [iterm_point $iterm]] $iterm]
+    }
+  }
+  set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [iterm_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {([lindex $origin 0] + $sum_x / [llength $far]) / 2}]
+  set y [expr {([lindex $origin 1] + $sum_y / [llength $far]) / 2}]
+  incr long_count
+  set buffer [odb::dbInst_create $block $split_master eco_split_$long_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block eco_split_${long_count}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts [format "eco: %s (%.3f ns at ss) split, %d of %d loads behind eco_split_%d" [$net getName] $worst \
+    [llength $far] [llength $loads] $long_count]
+}
+puts "eco: $long_count long signal nets split"
+
 # repair the rest
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # legalize only what the repairs made or resized
@@ -407,17 +620,124 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 
+# hold the H-tree's wires as special wires while the changed nets are routed
+# The router reads every net's wires, also those that it keeps, and moves a kept net to make room
+# for a changed one: in run fulvetta_xbar_eco2 it moved 7 H-tree nets, and the fill's put-back of
+# the detailed route's wire of one of them, htree_reg_sw1_0_clk, met a rerouted net on met4 at
+# 0.3 um spacing. A special net is not routed, and its wires stand as fixed shapes. So for each
+# route below, every H-tree net that keeps its rule (its pins unchanged) is made special, with
+# each segment and via of its wire as a special box, and its global route guides go, since the
+# router stops on the guides of a special net (DRT-0218); afterwards the special boxes go and the
+# net gets back its wire from the detailed route's database, shape for shape. The router's own
+# pin access then stopped on a segmentation fault in dbITerm::setAccessPoint as it wrote back,
+# so the access points are made by pin_access while no net is special, and the router reads them
+# (-no_pin_access). On a copy of the routed top, with one signal net's wire taken off, this way
+# routed it again with 7 neighbours moved and every H-tree wire as it was.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        lappend shapes [list via $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend held $net
+  }
+}
+set route_db [odb::dbDatabase_create]
+odb::read_db $route_db $::env(TOP_BUILD)/5_2_route.odb
+set route_block [[$route_db getChip] getBlock]
+foreach net $held {
+  set route_net [$route_block findNet [$net getName]]
+  if {$route_net eq "NULL" || [$route_net getWire] eq "NULL"} {
+    error "H-tree net [$net getName] has no wire in the detailed route's database"
+  }
+}
+proc hold_htree {} {
+  global held route_block
+  # A net that the antenna repair gave a diode is routed again as a plain net, and named.
+  set kept {}
+  foreach net $held {
+    if {[net_pins $net] ne [net_pins [$route_block findNet [$net getName]]]} {
+      puts "eco: H-tree net [$net getName] has new pins, routed again without its rule"
+      $net setNonDefaultRule NULL
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      lappend kept $net
+    }
+  }
+  set held $kept
+  set boxes 0
+  foreach net $held {
+    set shapes [wire_shapes [$net getWire]]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
+      } else {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+      }
+    }
+    incr boxes [llength $shapes]
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    $net setSpecial
+  }
+  puts "eco: [llength $held] H-tree nets held as $boxes special boxes"
+}
+proc release_htree {} {
+  global held route_block
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    # The router writes a wire for a special net too, from the boxes that it held.
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [[$route_block findNet [$net getName]] getWire]
+  }
+  puts "eco: [llength $held] H-tree wires given back"
+}
+proc route_changed {} {
+  global route_args
+  pin_access
+  hold_htree
+  detailed_route {*}$route_args -no_pin_access
+  release_htree
+}
+
 # route the changed nets
 set route_args [list -output_drc $::env(TOP_BUILD)/reports/5_2_eco_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route {*}$route_args
+route_changed
 set round 0
 while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
   incr round
   puts "eco: antenna round $round"
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
+  route_changed
 }
+odb::dbDatabase_destroy $route_db
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_2_eco_antennas.rpt]
 set drc_count [drt::detailed_route_num_drvs]
 puts "eco: $antenna_nets nets break the antenna rule, $drc_count routing violations left"

@@ -17,3 +17,20 @@ set eco_skew_hold_margin 0.08
 # Antenna repair after the ECO's route, in its session, where the router keeps its routes and
 # routes only the nets that the diodes touch. The detailed route stage takes up to three rounds.
 set eco_antenna_rounds 3
+
+# Setup margin of the ECO's timing repair. It times the nets that it changes on placement
+# estimates: in run fulvetta_xbar_eco2 its repair ended at +0.052 ns at ss on them, and the
+# extracted wires of the same database gave -0.118 ns.
+set eco_setup_margin 0.20
+
+# A buffered constant is split to tie cells at its loads when a load sees more slew than this at
+# ss, the SDC's 0.5 ns less the 20% margin of the ECO's repair_design.
+set eco_tie_slew 0.40
+
+# A signal net whose loads see more slew than this at ss on the extracted wires gets a buffer
+# halfway to its far loads, before repair_design. The resizer judges a net by its Steiner tree,
+# and in run fulvetta_xbar_eco2 48 of the 81 slew misses lay on nets whose routes ran longer than
+# that tree or carried diodes (0.52 to 0.70 ns at ss before and after its repair); the others lay
+# on two buffered constants and on the H-tree.
+set eco_split_slew 0.45
+set eco_split_buffer sky130_fd_sc_hd__buf_8
