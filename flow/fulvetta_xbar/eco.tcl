@@ -679,7 +679,10 @@ proc hold_htree {} {
     if {[net_pins $net] ne [net_pins [$route_block findNet [$net getName]]]} {
       puts "eco: H-tree net [$net getName] has new pins, routed again without its rule"
       $net setNonDefaultRule NULL
-      odb::dbWire_destroy [$net getWire]
+      # The antenna repair may have taken its wire off already (run fulvetta_xbar_eco4).
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     } else {
       lappend kept $net
     }
@@ -687,6 +690,11 @@ proc hold_htree {} {
   set held $kept
   set boxes 0
   foreach net $held {
+    # The held wire is always the detailed route's, whatever the repairs did to the net's wire.
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [[$route_block findNet [$net getName]] getWire]
     set shapes [wire_shapes [$net getWire]]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
