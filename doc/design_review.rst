@@ -488,7 +488,10 @@ on every top register on a port path (K1).
        by 1 ps (0.054 ns at ss, 4.963 against 4.910 ns; 0.047 ns at ff).
        A straight line through the release run (aim 0.20 ns) and run
        ``fulvetta_xbar_eco`` (aim 0.05 ns) puts an aim of about 0.086 ns at
-       about 0 ns at ss and 0.03 ns at ff (not run)
+       about 0 ns at ss and 0.03 ns at ff. The tree stage now aims 0.10 ns
+       ahead (168edbc), the aim that puts both corners near 0.02 ns on that
+       line; run ``fulvetta_xbar_tree2`` was built with it to GDS, and its
+       clock report was not run (its sign-off did not finish)
      - Open
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so

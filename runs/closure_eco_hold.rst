@@ -1,0 +1,182 @@
+Top tree and ECO: H-tree slew, level offset, held H-tree wires
+==============================================================
+
+Run ``fulvetta_xbar_eco2`` (*Top ECO on the routed wires, in the chain*)
+left the top with setup at -0.118 ns at ss, 81 slew misses at ss, one
+antenna net, one met4 spacing miss from the fill's put-back of an H-tree
+wire that the ECO's router had moved, and a level offset of 0.054 ns at ss
+in the clock report. This record gives the changes made for each, and the
+runs that judged them.
+
+Threads: 4 a stage, 8 in the detailed route and ECO stages, as before.
+
+* ``fulvetta_xbar_eco4``: the ECO stage of 4156164 (the ECO changes below,
+  on the tree and detailed route of run ``fulvetta_xbar_eco``), run by hand
+  in a second checkout with a copy of that run's build folder. It stopped
+  in its first antenna round on a segmentation fault in
+  ``odb::dbWire::destroy`` (below), fixed at d3dae5b.
+* ``fulvetta_xbar_eco5``: the same with d3dae5b; then fill, final, the GDS
+  and the top's sign-off, by hand in that checkout. It judges the ECO
+  changes alone, on the old tree.
+* ``fulvetta_xbar_tree2``: ``make`` in this checkout from the H-tree stage
+  on, at 168edbc (tree changes) and, from the ECO stage on, d3dae5b; then
+  the top's sign-off and the clock report. The partition and the top up to
+  the scan stage are those of run ``fulvetta_xbar_eco`` (a118a4f); no input
+  of those stages changed (``make`` started at the H-tree stage).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Cause and figures
+     - Run
+   * - Tree stage: repeaters at most every 1,000 um, evenly spaced, the
+       trunk too (it had none below 1,200 um)
+     - In run ``fulvetta_xbar_eco2`` the trunk (1,105 um apart, 1,387 um of
+       global route, driven by the root alone) ended at 0.589 ns of slew at
+       ss, and the root's own pin at 0.511 ns; the two paths to the south
+       SRAMs' clk1 taps (1,238 and 1,249 um apart) at 0.607 and 0.612 ns.
+       With the diodes on those nets that made 20 of the 81 slew misses.
+       The stage now lays 67 buffers (62 before); the trunk has two
+       segments of 552 um
+     - ``fulvetta_xbar_tree2``
+   * - Tree stage: an SRAM tap goes on the nearest macro edge with at least
+       60 um of core beyond it
+     - The south SRAMs' bottom edges lie 51.8 um from the die edge. The
+       global route to the tap under ``u_tagram0_hi``'s clk1 pin ran east
+       round the macro and back west along that strip on met3 (2,153 um
+       for 1,249 um apart), and that pin was the latest sink (5.306 ns,
+       the insertion delay). Both south clk1 taps now stand beside the
+       macros' spine edges, 29 um from the pins; their paths routed 780 and
+       676 um, and 842 and 628 um, in two segments each at global route
+     - ``fulvetta_xbar_tree2``
+   * - Tree stage: the top's taps aim 0.10 ns ahead of the partitions'
+       register arrival, in place of 0.05 ns
+     - With 0.05 ns, run ``fulvetta_xbar_eco2`` had the top's register mean
+       0.054 ns after the partitions' at ss (limit 0.05) and 0.047 ns at
+       ff; with 0.20 ns, run ``fulvetta_xbar_release`` had -0.173 and
+       -0.033 ns. Between the two the offset moved 1.51 times the aim at ss
+       and 0.53 times at ff; 0.10 ns gives about -0.02 and +0.02 ns
+     - ``fulvetta_xbar_tree2``
+   * - ECO: every H-tree net that keeps its rule is held as special wires
+       while the changed nets are routed, and gets back the detailed
+       route's wire afterwards; access points come from ``pin_access``
+       before the nets are made special, and the router reads them
+       (``-no_pin_access``)
+     - The router moves kept nets to make room, the H-tree too (7 nets in
+       run ``fulvetta_xbar_eco2``, whose fill put-back then gave the met4
+       spacing miss). On a copy of the routed top with one net's wire
+       taken off, the router first stopped on DRT-0218 (a special net's
+       guides; the guides of held nets now go), then on a segmentation
+       fault in ``dbITerm::setAccessPoint`` as it wrote back; with
+       ``pin_access`` first and ``-no_pin_access`` it routed the net with
+       7 neighbours moved and every H-tree wire as it was. See the misses
+       below: the router did not keep clear of all held wires
+     - ``fulvetta_xbar_eco5``, ``fulvetta_xbar_tree2``
+   * - ECO: the far loads of a buffered constant get tie cells of their
+       own; the load nearest the buffer stays on it, diodes go to the
+       nearest load's net, and no cell is removed
+     - Run ``fulvetta_xbar_eco3`` removed the buffers, diodes and a tie
+       cell, and its antenna repair stopped in ``dbInst::getBBox``. Both
+       constants (``ret_kind[0]``, ``ret_kind[2]``, 1.333 ns at ss) were
+       split, 6 tie cells, in both runs
+     - ``fulvetta_xbar_eco5``, ``fulvetta_xbar_tree2``
+   * - ECO: a diode beside each pin that breaks the antenna rule on the
+       routed wires, before the route
+     - ``snp_addr[76]/D`` (603 against 400 on met1) through every repair
+       round before, since the repair adds no diode to a net with one
+       (GRT-0243)
+     - ``fulvetta_xbar_eco5``
+   * - ECO: a signal net whose loads see over 0.45 ns at ss on the
+       extracted wires gets a buf_8 halfway to its far half of loads,
+       before ``repair_design``
+     - The resizer judges a net by its Steiner tree; 48 of the 81 misses
+       of run ``fulvetta_xbar_eco2`` lay on nets whose routes ran longer or
+       carried diodes (0.52 to 0.70 ns before and after its repair). 69
+       nets split in run ``fulvetta_xbar_eco5``, 91 in
+       ``fulvetta_xbar_tree2``
+     - ``fulvetta_xbar_eco5``, ``fulvetta_xbar_tree2``
+   * - ECO: timing repair with 0.20 ns of setup margin
+     - Run ``fulvetta_xbar_eco2``'s repair ended at +0.052 ns on placement
+       estimates where the extracted wires gave -0.118 ns
+     - ``fulvetta_xbar_eco5``, ``fulvetta_xbar_tree2``
+   * - ECO: an H-tree net whose pins the antenna repair changed is routed
+       again as a plain net, its wire taken off only if it still has one
+       (d3dae5b)
+     - Run ``fulvetta_xbar_eco4`` stopped on a segmentation fault in
+       ``odb::dbWire::destroy``: the repair had given
+       ``htree_sram_1_lo_clk0_1_clk`` a diode and had taken its wire off
+     - ``fulvetta_xbar_eco5``
+
+Run fulvetta_xbar_eco5
+----------------------
+
+ECO stage 5,740 s (8 threads, beside the detailed route of run
+``fulvetta_xbar_tree2``). On the old tree's routed top it read -0.188 ns
+at ss and +0.047 ns at ff, as in ``fulvetta_xbar_eco2``; it placed 1 diode
+beside ``snp_addr[76]/D``, split both constants (6 tie cells) and 69 long
+nets, repaired 420 slew and 1 capacitance misses (292 resized, 62 buffers),
+76 setup endpoints (+0.204 ns on estimates) and 2 hold endpoints, and took
+the wires off 1,076 nets. Its route held 146 H-tree nets (2,671 special
+boxes) and went from 8,381 violations to 0; the antenna rounds took 33 nets
+to 4 (202 diodes), 1 (51) and 1 (12). The first round gave diodes to two
+H-tree nets (``htree_sram_1_lo_clk0_1_clk``, ``htree_gate_se_0_clk``),
+which were routed again without their rule. The final stage on the
+extracted wires: +0.068 ns of setup at ss, +0.043 ns of hold at ff.
+
+Sign-off (no ``--record``), against the pending rows of run
+``fulvetta_xbar_eco2``:
+
+* setup passes at every corner; the slack check failed only on that
+  pending row, with nothing under it.
+* slew: 66 pins over at ss (81 before), worst 0.780 ns at
+  ``u_data_crossbar/g_dest[1].g_lane[1].u_lane_arbiter/_1264_/A``.
+* antenna: 1 net, ``eco_split_58_net`` on met4 at
+  ``u_tagram1_lo/u_macro/din0[4]`` (side-area ratio 11,028 against 9,051),
+  a net that the long-net split made; ``snp_addr[76]/D`` passes.
+* routing: 3 met1 shorts between ``htree_tap_sram_0_lo_clk1`` and
+  ``u_tag_table0/net24250`` at (1017.29 to 1020.04, 41.31) um, along the
+  SRAM's pin row, and 4 met4 spacing misses, between
+  ``htree_reg_sw2_0_clk`` and ``net22753`` (0.24 um from the H-tree's
+  0.6 um wire) and between ``htree_sram_0_lo_clk1_0_clk`` and
+  ``eco_split_50_net``. LVS fails on the same short. The held nets' special
+  boxes have the wires' widths (read back from the final database), so the
+  router routed changed nets across or beside boxes that it held; why it
+  did so was not found.
+
+Run fulvetta_xbar_tree2
+-----------------------
+
+``make fulvetta_xbar-route`` from the H-tree stage (168edbc), then ``make
+fulvetta_xbar-final fulvetta_xbar-gds`` (d3dae5b). Tree stage: 67 buffers;
+tap balancing put the partitions' register arrival at 5.068 ns on placement
+wires (4.91 ns in the clock report of ``fulvetta_xbar_eco2``, the new trunk
+repeater adding about 0.16 ns) and the top's register taps at 4.85 to
+4.93 ns against an aim of 4.968 ns; 119 delay cells. Global route 1,784 s:
+before repair -0.450 ns of setup at ss, after -0.276 ns, hold +0.064 ns at
+ff; 20 H-tree nets still have a layer off met4 and met5 (global route's
+report). Detailed route 9,527 s (beside the ECO of run
+``fulvetta_xbar_eco5``): 0 violations and 0 antenna nets after three
+rounds.
+
+ECO stage 12,448 s, beside run ``fulvetta_xbar_eco5``'s ECO and sign-off.
+On the routed top it read -0.068 ns of setup at ss and +0.066 ns of hold at
+ff (-0.188 and +0.047 ns on the old tree). No pin broke the antenna rule
+before it; it split both constants and 91 long nets, repaired 416 slew
+misses and 37 setup endpoints (+0.222 ns on estimates), and took the wires
+off 1,080 nets. Its route held 154 H-tree nets and went from 14,538
+violations to 0; the antenna rounds took 46 nets to 0 in two rounds (one
+H-tree net, ``htree_sram_1_lo_clk0_1_clk``, got a diode and was routed
+again without its rule). Fill put back 154 H-tree wires, the same as the
+ECO gave back. The final stage on the extracted wires: +0.033 ns of setup
+at ss, +0.059 ns of hold at ff.
+
+Not done in this run: the top's sign-off was started after the GDS and had
+not finished when the work stopped, so the clock report, flat timing and
+``--record`` were not run either. Whether the router kept clear of the held
+H-tree wires here, as it did not in run ``fulvetta_xbar_eco5``, is not
+known; the next sign-off of this database answers it.
