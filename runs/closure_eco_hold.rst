@@ -175,8 +175,22 @@ again without its rule). Fill put back 154 H-tree wires, the same as the
 ECO gave back. The final stage on the extracted wires: +0.033 ns of setup
 at ss, +0.059 ns of hold at ff.
 
-Not done in this run: the top's sign-off was started after the GDS and had
-not finished when the work stopped, so the clock report, flat timing and
-``--record`` were not run either. Whether the router kept clear of the held
-H-tree wires here, as it did not in run ``fulvetta_xbar_eco5``, is not
-known; the next sign-off of this database answers it.
+The top's sign-off was started after the GDS; when the work stopped it had
+given these results, and drc and lvs had not finished (no ``--record``, no
+clock report, no flat timing):
+
+* setup met at every corner, and the antenna check found no net; both
+  failed only on their pending rows, with nothing under them, and the rows
+  are removed.
+* slew: 53 pins over at ss (81 in ``fulvetta_xbar_eco2``), worst 0.770 ns
+  at ``u_tagram1_lo/u_macro/din0[10]``.
+* routing: 77 misses between held H-tree nets and signal nets: 8 met1,
+  24 met2, 14 met3 and 30 met4 shorts and 1 met1 spacing miss, e.g.
+  ``htree_sram_0_hi_clk1_1_clk`` with ``u_tag_table0/net27896`` at
+  (1386.21, 50.15) um and ``htree_reg_sw2_0_clk`` with
+  ``u_target_port0/net27020`` at (1167.25, 640.22) um. The ECO's router
+  counted 0 violations, so it did not see the held special wires there.
+  Holding the H-tree as special wires, as written, does not work; the
+  next attempt must make the router read them as fixed shapes (or route in
+  a session read from DEF), and check the result with the router's own
+  checker against the restored wires before the stage ends.
