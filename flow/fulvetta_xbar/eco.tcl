@@ -656,10 +656,17 @@ proc wire_shapes {wire} {
   }
   return $shapes
 }
+# Every H-tree net is held, also one whose wire the repairs took off: in run fulvetta_xbar_tree2
+# the global route's incremental update took the wires off htree_reg_sw2_0_clk and
+# htree_reg_se0_0_clk, whose pins stayed as they were, so they were left out of the hold and
+# routed again; the fill stage then put back their old wires, across the signal nets that the
+# router had moved onto their tracks (50 of the 77 shorts in that run's sign-off).
 set held {}
+set htree_names [dict create]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     lappend held $net
+    dict set htree_names [$net getName] 1
   }
 }
 set route_db [odb::dbDatabase_create]
@@ -744,6 +751,108 @@ while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
   puts "eco: antenna round $round"
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   route_changed
+}
+
+# check the routed wires against the H-tree's
+# The router does not always keep off the held wires: in run fulvetta_xbar_tree2 it routed 7
+# signal nets across the met1 to met3 wires of three held nets at the south-east SRAM's clk1 tap
+# (htree_sram_0_hi_clk1_1_clk, htree_delay_22_clk, htree_tap_sram_0_hi_clk1) and counted no
+# violation, and it did so again when those signal nets alone were routed once more on a copy of
+# that database. So the router's own check reads the database once the wires are given back;
+# each signal net that meets an H-tree wire is routed again, and the H-tree nets that it met are
+# no longer held, so that the router sees them as routed nets and may move either. The rounds
+# end when no such violation is left; what is left after the last round is listed in the log
+# and in the report, and the sign-off's routing check judges it.
+proc htree_conflicts {report} {
+  global htree_names block
+  drt::check_drc -output_file $report
+  set conflicts {}
+  set srcs {}
+  set type ""
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set srcs {}
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> names]} {
+      set srcs [regexp -all -inline {\S+} $names]
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      set htree {}
+      set others {}
+      foreach src $srcs {
+        if {![string match net:* $src]} {
+          continue
+        }
+        set name [string range $src 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          close $fh
+          error "eco: net $name of $report is not in the database"
+        }
+        if {[dict exists $htree_names [$net getName]]} {
+          lappend htree $net
+        } else {
+          lappend others $net
+        }
+      }
+      if {[llength $htree] && [llength $others]} {
+        lappend conflicts [list $type $layer $x1 $y1 $htree $others]
+      }
+    } elseif {[string trim $line] ne ""} {
+      close $fh
+      error "eco: unparsed line in $report: $line"
+    }
+  }
+  close $fh
+  return $conflicts
+}
+set check_round 0
+while {1} {
+  set conflicts [htree_conflicts $::env(TOP_BUILD)/reports/5_2_eco_check_$check_round.rpt]
+  puts "eco: check $check_round, [llength $conflicts] violations between H-tree wires and other nets"
+  foreach conflict $conflicts {
+    lassign $conflict type layer x y htree others
+    set names {}
+    foreach net [concat $htree $others] {
+      lappend names [$net getName]
+    }
+    puts "eco:   $type on $layer at ($x, $y) um: [join $names {, }]"
+  }
+  if {[llength $conflicts] == 0 || $check_round >= $eco_check_rounds} {
+    break
+  }
+  incr check_round
+  set unheld [dict create]
+  set rerouted [dict create]
+  foreach conflict $conflicts {
+    foreach net [lindex $conflict 4] {
+      dict set unheld [$net getName] $net
+    }
+    foreach net [lindex $conflict 5] {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  set kept {}
+  foreach net $held {
+    if {![dict exists $unheld [$net getName]]} {
+      lappend kept $net
+    }
+  }
+  set held $kept
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: check round $check_round, [dict size $rerouted] nets routed again, [dict size $unheld] H-tree nets no longer held: [join [dict keys $unheld] {, }]"
+  route_changed
+  if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    route_changed
+  }
 }
 odb::dbDatabase_destroy $route_db
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_2_eco_antennas.rpt]

@@ -34,3 +34,7 @@ set eco_tie_slew 0.40
 # on two buffered constants and on the H-tree.
 set eco_split_slew 0.45
 set eco_split_buffer sky130_fd_sc_hd__buf_8
+
+# Rounds of the check of the routed wires against the H-tree's, each of which routes again the
+# nets that meet an H-tree wire and stops holding the H-tree nets that they met.
+set eco_check_rounds 3
