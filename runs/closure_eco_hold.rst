@@ -194,3 +194,44 @@ clock report, no flat timing):
   next attempt must make the router read them as fixed shapes (or route in
   a session read from DEF), and check the result with the router's own
   checker against the restored wires before the stage ends.
+
+Cause of run fulvetta_xbar_tree2's routing misses
+-------------------------------------------------
+
+Read on that run's databases after the work above stopped (the ECO's
+``5_2_eco.odb``, the detailed route's ``5_2_route.odb`` and the fill's
+``5_3_fill.odb``), by comparing each H-tree net's wire shape for shape and
+by the router's own checker (``drt::check_drc``) on the ECO's database:
+
+* 154 of the 156 H-tree nets left the ECO with the detailed route's wire.
+  ``htree_reg_sw2_0_clk`` and ``htree_reg_se0_0_clk`` did not: the repairs
+  had taken their wires off (their pins unchanged, so the stage did not name
+  them), the hold list took only nets with a wire, and the router routed
+  them again, e.g. ``htree_reg_sw2_0_clk``'s met2 from x = 1169.09 to
+  1168.63 um, with ``net24095`` moved onto the old track. The ECO's
+  database had no short there. The fill stage then put back the detailed
+  route's wire of every H-tree net with unchanged pins, across
+  ``net24095`` and the other nets on the old tracks: 50 of the 77 misses of
+  the sign-off.
+* The other 27 were in the ECO's database already: ``drt::check_drc``
+  (79 s at 4 threads) found them there, all within 40 um of the south-east
+  SRAM's clk1 tap, between 7 signal nets and the met1 to met3 wires of
+  ``htree_sram_0_hi_clk1_1_clk``, ``htree_delay_22_clk`` and
+  ``htree_tap_sram_0_hi_clk1``, which run at the default width there. On
+  a copy of that database, with every H-tree net held and those 7 nets'
+  wires taken off, the router routed them again, counted 0 violations, and
+  the checker found 5 of them across the same held wires (for example
+  ``u_target_port1/net26806`` along the held met1 of
+  ``htree_sram_0_hi_clk1_1_clk`` at y = 48.11 um). Why the router does not
+  see those held boxes was not found; elsewhere it keeps clear of them.
+
+Changes at 987ab4f: every H-tree net is held, whether or not it has a wire
+at that point (the hold gives it the detailed route's wire); after the
+route and antenna rounds the router's checker reads the database, and each
+signal net that meets an H-tree wire is routed again, with the H-tree nets
+that it met no longer held, so that the router sees those as routed nets
+and may move either (up to 3 rounds, each with an antenna round if
+needed); the fill stage no longer puts back H-tree wires. The checker's
+report parser stops on any line that it does not know; it was seen to fail
+on such a line, and to find the 27 misses on run
+``fulvetta_xbar_tree2``'s ECO database.
