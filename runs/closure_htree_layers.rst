@@ -72,6 +72,13 @@ nets diodes. The nets' signal type is already CLOCK: a second scratch
 session, meant to set it before the incremental route, found all 156 nets
 CLOCK and was stopped.
 
+A third scratch session wrote the first route's segments, ran the same
+later steps, and read back the segments of the 135 H-tree nets whose pins
+had not changed (``read_global_route_segments``); it stopped on GRT-0263,
+``Pin(s) htree_sram_0_hi_clk1_1/A not covered in net
+htree_sram_0_hi_clk1_0_clk``: the legalisation had moved that H-tree
+buffer.
+
 Not yet fixed. Next: write the H-tree nets' segments after the first route
 and, once the repairs are done, read them back for every H-tree net whose
 pins did not change (``read_global_route_segments``), keep the H-tree's
