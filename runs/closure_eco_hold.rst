@@ -235,3 +235,54 @@ needed); the fill stage no longer puts back H-tree wires. The checker's
 report parser stops on any line that it does not know; it was seen to fail
 on such a line, and to find the 27 misses on run
 ``fulvetta_xbar_tree2``'s ECO database.
+
+Run fulvetta_xbar_eco6
+----------------------
+
+``make fulvetta_xbar-eco fulvetta_xbar-final fulvetta_xbar-gds
+fulvetta_xbar-routed-image`` at 987ab4f on the detailed route of run
+``fulvetta_xbar_tree2`` (no stage before the ECO changed), then the top's
+sign-off. ECO stage 15,988 s at 8 threads, alone on the machine but for
+scratch sessions of 4 threads. It made the same repairs as in run
+``fulvetta_xbar_tree2`` (2 constants split, 91 long nets split, 416 slew
+misses, 289 cells resized and 60 buffers; setup -0.170 to +0.222 ns on
+estimates) and took the wires off 1,080 nets. Its route held all 156
+H-tree nets (2,587 special boxes) and went from 14,703 violations to 0;
+the antenna rounds took 52 nets to 6 (242 diodes) and 0 (44 diodes), with
+``htree_sram_1_lo_clk0_1_clk`` routed again without its rule as before.
+The check after the rounds read ``eco: check 0, 0 violations between H-tree
+wires and other nets``, so no check round ran. Every held net left the
+stage with the detailed route's wire (155 of 156 equal shape for shape;
+the one with a diode differs). Final stage on the extracted wires:
++0.032 ns setup at ss, +0.058 ns hold at ff.
+
+The check inside the stage was blind: the top's sign-off found 35 misses
+between H-tree wires and signal nets, all of them already in the ECO's
+database (``5_2_eco.odb``; read back shape for shape), e.g.
+``u_tag_table0/net27896`` on met1 from x = 1,386.14 to 1,494.38 um at
+y = 50.15 um, along the held met1 of ``htree_sram_0_hi_clk1_1_clk`` over
+the same span, the pair that run ``fulvetta_xbar_tree2`` had too. In a
+fresh session on a database, ``drt::check_drc`` found such misses (79 s);
+run after ``detailed_route`` in the same session it found none, so it
+reads the router's own copy of the design there, not the database. The
+check must run in a session of its own on the written database; that is
+not yet done.
+
+Sign-off (no ``--record``; its drc and lvs results are given below when
+they finished):
+
+* setup and hold met at every corner (slack 45 of 45 items); clocks
+  16 of 16; antenna 1 of 1 (no net).
+* slew: 46 pins over 0.5 ns at ss (53 in ``fulvetta_xbar_tree2``), worst
+  0.723 ns at ``u_tagram1_lo/u_macro/addr0[7]`` and 0.716 ns at
+  ``u_tagram1_lo/u_macro/din0[10]``; none at tt or ff.
+* routing: 8 met1, 9 met2 and 4 met3 shorts at the south-east SRAM's clk1
+  tap (``htree_sram_0_hi_clk1_1_clk``, ``htree_delay_22_clk``,
+  ``htree_tap_sram_0_hi_clk1`` against ``u_tag_table0/net27896``,
+  ``u_target_port1/net26806``, ``tgt1_wdat_tag[1]``, ``tgt1_wdat_tag[2]``,
+  ``net22733``, ``u_tag_table0/net27888``), and 14 met4 spacing misses
+  beside the held 0.6 um wires of ``htree_reg_se0_0_clk``,
+  ``htree_reg_sw2_0_clk`` and ``htree_sram_0_hi_clk0_0_clk`` (e.g.
+  ``net30052`` 0.24 um from ``htree_reg_se0_0_clk`` at (1,251.24,
+  923.10) um). 77 misses in run ``fulvetta_xbar_tree2``; the 50 that the
+  fill's put-back made are gone.
