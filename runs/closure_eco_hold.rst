@@ -262,11 +262,14 @@ database (``5_2_eco.odb``; read back shape for shape), e.g.
 ``u_tag_table0/net27896`` on met1 from x = 1,386.14 to 1,494.38 um at
 y = 50.15 um, along the held met1 of ``htree_sram_0_hi_clk1_1_clk`` over
 the same span, the pair that run ``fulvetta_xbar_tree2`` had too. In a
-fresh session on a database, ``drt::check_drc`` found such misses (79 s);
-run after ``detailed_route`` in the same session it found none, so it
-reads the router's own copy of the design there, not the database. The
-check must run in a session of its own on the written database; that is
-not yet done.
+fresh session on run ``fulvetta_xbar_eco6``'s ECO database,
+``drt::check_drc`` (86 s at 4 threads) found 22 shorts between H-tree and
+signal nets on met1 to met3, the sign-off's 21 and one more marker, but
+none of the 14 met4 spacing misses beside the 0.6 um H-tree wires; run
+after ``detailed_route`` in the stage's own session it had found none, so
+there it does not read the database as written. The check must run in a
+session of its own on the written database, and the met4 spacing beside
+wide H-tree wires needs a check of its own; neither is done yet.
 
 Sign-off (no ``--record``; its drc and lvs results are given below when
 they finished):
