@@ -264,7 +264,7 @@ y = 50.15 um, along the held met1 of ``htree_sram_0_hi_clk1_1_clk`` over
 the same span, the pair that run ``fulvetta_xbar_tree2`` had too. In a
 fresh session on run ``fulvetta_xbar_eco6``'s ECO database,
 ``drt::check_drc`` (86 s at 4 threads) found 22 shorts between H-tree and
-signal nets on met1 to met3, the sign-off's 21 and one more marker, but
+signal nets on met1 to met3 (8, 10 and 4 markers; the sign-off has 8, 9 and 4), but
 none of the 14 met4 spacing misses beside the 0.6 um H-tree wires; run
 after ``detailed_route`` in the stage's own session it had found none, so
 there it does not read the database as written. The check must run in a
