@@ -271,8 +271,8 @@ there it does not read the database as written. The check must run in a
 session of its own on the written database, and the met4 spacing beside
 wide H-tree wires needs a check of its own; neither is done yet.
 
-Sign-off (no ``--record``; its drc and lvs results are given below when
-they finished):
+Sign-off (no ``--record``): SIGNOFF FAIL, 26 checks passed; failed
+routing and record; open drc, lvs and electrical:
 
 * setup and hold met at every corner (slack 45 of 45 items); clocks
   16 of 16; antenna 1 of 1 (no net).
@@ -289,3 +289,13 @@ they finished):
   ``net30052`` 0.24 um from ``htree_reg_se0_0_clk`` at (1,251.24,
   923.10) um). 77 misses in run ``fulvetta_xbar_tree2``; the 50 that the
   fill's put-back made are gone.
+* lvs: 3 shorted net groups, those of the routing shorts
+  (``u_tag_table0/net27896`` with ``htree_sram_0_hi_clk1_1_clk`` and
+  ``u_target_port1/net26806``; ``u_tag_table0/net27888`` with
+  ``htree_tap_sram_0_hi_clk1`` and ``net22733``; ``tgt1_wdat_tag[1]`` and
+  ``tgt1_wdat_tag[2]`` with ``htree_delay_22_clk``).
+* drc: 5 m4.2 misses (met4 spacing 0.3 um), the routing check's met4
+  spacing misses, e.g. at (1251.24, 923.10) um.
+* record: excepted endpoints 5,104 against 5,128 recorded; the recorded
+  figures are run ``fulvetta_xbar_eco2``'s, since this run was not
+  recorded.

@@ -67,4 +67,4 @@ fulvetta_xbar_eco2b,20be578,fulvetta_xbar,sign-off,-0.122,,0.046,0,0,,"ECO datab
 fulvetta_xbar_eco4,4156164,fulvetta_xbar,ECO stage (stopped),,,,,,,"ECO changes on the detailed route of run fulvetta_xbar_eco, by hand in a second checkout: route with 146 H-tree nets held as special wires reached 0 violations; antenna round 1 stopped on a segmentation fault in odb::dbWire::destroy (an H-tree net whose wire the repair had taken off); fixed at d3dae5b"
 fulvetta_xbar_eco5,d3dae5b,fulvetta_xbar,sign-off,,,0.043,,,,"ECO changes on the old tree (ECO 5740 s; 69 long nets and 2 constants split; route 8381 to 0; antenna 33 to 4 to 1 to 1); final stage +0.068 ns setup at ss; SIGNOFF FAIL (24 passed): setup met (slack fails only on its stale pending row), slew 66 pins at ss, antenna 1 net (eco_split_58_net at an SRAM din pin), routing 3 met1 shorts and 4 met4 spacing misses beside held H-tree wires, LVS on the short, DRC 2 m4.2"
 fulvetta_xbar_tree2,d3dae5b,fulvetta_xbar,sign-off (not finished),0.033,,0.059,0,,,"tree at 168edbc (trunk repeater, south SRAM clk1 taps on the spine edges, tap aim 0.10 ns), ECO at d3dae5b; global route setup -0.276 ns; detailed route 9527 s, 0 violations, 0 antenna nets; ECO 12448 s, 91 long nets split, route 14538 to 0, antenna 46 to 0; WNS and hold are the final stage's on the extracted wires; sign-off not finished: setup met, antenna 0 nets, slew 53 pins at ss, routing 77 shorts and 1 spacing miss between held H-tree wires and signal nets routed across them; drc and lvs outstanding"
-fulvetta_xbar_eco6,987ab4f,fulvetta_xbar,sign-off,0.032,,0.058,0,,,"ECO at 987ab4f on the detailed route of run fulvetta_xbar_tree2 (ECO 15988 s; 156 H-tree nets held; route 14703 to 0; antenna 52 to 6 to 0; the stage's check read 0 H-tree conflicts); WNS and hold are the final stage's on the extracted wires; SIGNOFF FAIL (no --record): setup, hold, clocks and antenna pass, slew 46 pins at ss, routing 21 short markers (6 pairs) at the south-east SRAM's clk1 tap and 14 met4 spacing misses beside held H-tree wires, LVS 3 shorts"
+fulvetta_xbar_eco6,987ab4f,fulvetta_xbar,sign-off,0.032,,0.058,0,,,"ECO at 987ab4f on the detailed route of run fulvetta_xbar_tree2 (ECO 15988 s; 156 H-tree nets held; route 14703 to 0; antenna 52 to 6 to 0; the stage's check read 0 H-tree conflicts); WNS and hold are the final stage's on the extracted wires; SIGNOFF FAIL (no --record; 26 passed; failed routing and record, open drc, lvs and electrical): setup, hold, clocks and antenna pass, slew 46 pins at ss, routing 21 short markers (6 pairs) at the south-east SRAM's clk1 tap and 14 met4 spacing misses beside held H-tree wires, LVS 3 shorts, DRC 5 m4.2; sign-off hold +0.059 ns"
