@@ -56,7 +56,7 @@ $(eval $(call top_stamp,cts,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(
 $(eval $(call top_stamp,cts_repair,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(TOP_DIR)/cts_repair.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,global_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(TOP_DIR)/global_route.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,detail_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/detail_route.tcl))
-$(eval $(call top_stamp,eco,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stamp,eco,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/route_check.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,fill,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/fill.tcl))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,routed_image,$(TOP_DIR)/routed_image.py))

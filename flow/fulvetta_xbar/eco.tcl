@@ -479,10 +479,16 @@ foreach name $constant_buffers {
 }
 puts "eco: $tie_nets buffered constant nets split, $tie_count tie cells placed"
 
-# buffer long signal nets halfway to their far loads
-# The far half of a net's loads, by distance from its driver, moves to a buffer placed halfway
-# from the driver to their centroid, so that each of the two nets has about half the wire.
+# buffer long signal nets every eco_split_length along the way to their farthest load
+# In runs fulvetta_xbar_eco5, fulvetta_xbar_tree2 and fulvetta_xbar_eco6 a long net got one buffer
+# halfway from its driver to the centroid of its far half of loads, and 46 pins still broke the
+# slew limit at ss in run fulvetta_xbar_eco6, on such split nets (eco_split_76_net,
+# eco_split_82_net) and SRAM address and data nets. Now a net gets a chain of buffers at even
+# steps of at most eco_split_length from its driver toward its farthest load, and each load
+# (diodes too) joins the net of the nearest point of the chain, the driver included. Chain points
+# beyond the last one with a load are left out.
 set split_master [[ord::get_db] findMaster $eco_split_buffer]
+set dbu [$block getDbUnitsPerMicron]
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]
@@ -505,41 +511,69 @@ foreach net [$block getNets] {
   }
 }
 set long_count 0
+set long_buffers 0
 foreach entry $long_nets {
   lassign $entry net worst
   set origin [iterm_point [$net getFirstOutput]]
   set loads {}
+  set far_point $origin
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [list [point_distance $origin [iterm_point $iterm]] $iterm]
+      set point [iterm_point $iterm]
+      lappend loads [list $point $iterm]
+      if {[point_distance $origin $point] > [point_distance $origin $far_point]} {
+        set far_point $point
+      }
     }
   }
-  set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [iterm_point $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+  set length [expr {[point_distance $origin $far_point] / double($dbu)}]
+  set steps [expr {max(2, int(ceil($length / $eco_split_length)))}]
+  set points [list $origin]
+  for {set step 1} {$step < $steps} {incr step} {
+    lappend points [list \
+      [expr {[lindex $origin 0] + round(([lindex $far_point 0] - [lindex $origin 0]) * $step / double($steps))}] \
+      [expr {[lindex $origin 1] + round(([lindex $far_point 1] - [lindex $origin 1]) * $step / double($steps))}]]
   }
-  set x [expr {([lindex $origin 0] + $sum_x / [llength $far]) / 2}]
-  set y [expr {([lindex $origin 1] + $sum_y / [llength $far]) / 2}]
+  set groups [lrepeat [llength $points] {}]
+  foreach load $loads {
+    lassign $load point iterm
+    set best 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      if {[point_distance $point [lindex $points $index]] < [point_distance $point [lindex $points $best]]} {
+        set best $index
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $iterm]]
+  }
+  set last 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    if {[llength [lindex $groups $index]]} {
+      set last $index
+    }
+  }
+  if {$last == 0} {
+    continue
+  }
   incr long_count
-  set buffer [odb::dbInst_create $block $split_master eco_split_$long_count]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block eco_split_${long_count}_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
+  set stage_net $net
+  for {set index 1} {$index <= $last} {incr index} {
+    incr long_buffers
+    set buffer [odb::dbInst_create $block $split_master eco_split_$long_buffers]
+    $buffer setLocation {*}[lindex $points $index]
+    $buffer setPlacementStatus PLACED
+    set next_net [odb::dbNet_create $block eco_split_${long_buffers}_net]
+    [$buffer findITerm A] connect $stage_net
+    [$buffer findITerm X] connect $next_net
+    foreach iterm [lindex $groups $index] {
+      $iterm disconnect
+      $iterm connect $next_net
+    }
+    set stage_net $next_net
   }
-  puts [format "eco: %s (%.3f ns at ss) split, %d of %d loads behind eco_split_%d" [$net getName] $worst \
-    [llength $far] [llength $loads] $long_count]
+  puts [format "eco: %s (%.3f ns at ss, %.0f um to its farthest load) split by %d buffers, %d of %d loads behind them" \
+    [$net getName] $worst $length $last [expr {[llength $loads] - [llength [lindex $groups 0]]}] [llength $loads]]
 }
-puts "eco: $long_count long signal nets split"
+puts "eco: $long_count long signal nets split by $long_buffers buffers"
 
 # repair the rest
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -669,14 +703,20 @@ foreach net [$block getNets] {
     dict set htree_names [$net getName] 1
   }
 }
-set route_db [odb::dbDatabase_create]
-odb::read_db $route_db $::env(TOP_BUILD)/5_2_route.odb
-set route_block [[$route_db getChip] getBlock]
-foreach net $held {
-  set route_net [$route_block findNet [$net getName]]
-  if {$route_net eq "NULL" || [$route_net getWire] eq "NULL"} {
-    error "H-tree net [$net getName] has no wire in the detailed route's database"
+set route_db ""
+if {$eco_hold_htree} {
+  set route_db [odb::dbDatabase_create]
+  odb::read_db $route_db $::env(TOP_BUILD)/5_2_route.odb
+  set route_block [[$route_db getChip] getBlock]
+  foreach net $held {
+    set route_net [$route_block findNet [$net getName]]
+    if {$route_net eq "NULL" || [$route_net getWire] eq "NULL"} {
+      error "H-tree net [$net getName] has no wire in the detailed route's database"
+    }
   }
+} else {
+  set held {}
+  puts "eco: the H-tree nets are routed as nets with their rule, not held"
 }
 proc hold_htree {} {
   global held route_block
@@ -734,11 +774,15 @@ proc release_htree {} {
   puts "eco: [llength $held] H-tree wires given back"
 }
 proc route_changed {} {
-  global route_args
-  pin_access
-  hold_htree
-  detailed_route {*}$route_args -no_pin_access
-  release_htree
+  global route_args eco_hold_htree
+  if {$eco_hold_htree} {
+    pin_access
+    hold_htree
+    detailed_route {*}$route_args -no_pin_access
+    release_htree
+  } else {
+    detailed_route {*}$route_args
+  }
 }
 
 # route the changed nets
@@ -754,18 +798,27 @@ while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
 }
 
 # check the routed wires against the H-tree's
-# The router does not always keep off the held wires: in run fulvetta_xbar_tree2 it routed 7
-# signal nets across the met1 to met3 wires of three held nets at the south-east SRAM's clk1 tap
+# The router does not always keep off held wires: in run fulvetta_xbar_tree2 it routed 7 signal
+# nets across the met1 to met3 wires of three held nets at the south-east SRAM's clk1 tap
 # (htree_sram_0_hi_clk1_1_clk, htree_delay_22_clk, htree_tap_sram_0_hi_clk1) and counted no
-# violation, and it did so again when those signal nets alone were routed once more on a copy of
-# that database. So the router's own check reads the database once the wires are given back;
-# each signal net that meets an H-tree wire is routed again, and the H-tree nets that it met are
-# no longer held, so that the router sees them as routed nets and may move either. The rounds
-# end when no such violation is left; what is left after the last round is listed in the log
-# and in the report, and the sign-off's routing check judges it.
+# violation. The router's own check, run in this session after its route, read 0 such
+# violations in run fulvetta_xbar_eco6, whose sign-off found 21 short markers there; on the
+# written database, in a session of its own, the same check found them. So the database is
+# written and checked in a session of its own (route_check.tcl). Each signal net that meets an
+# H-tree wire is routed again, and a held H-tree net that it met is no longer held, so that the
+# router sees it as a routed net and may move either. The rounds end when no such violation is
+# left; what is left after the last round is listed in the log and in the report, and the
+# sign-off's routing check judges it.
 proc htree_conflicts {report} {
   global htree_names block
-  drt::check_drc -output_file $report
+  set check_db $::env(TOP_BUILD)/5_2_eco_check.odb
+  write_db $check_db
+  exec env CHECK_DB=$check_db CHECK_REPORT=$report openroad -exit -no_init -threads $::env(THREADS) \
+    $::env(TOP_DIR)/route_check.tcl > [file rootname $report].log 2>@1
+  file delete $check_db
+  if {![file exists $report]} {
+    error "eco: the check wrote no report $report"
+  }
   set conflicts {}
   set srcs {}
   set type ""
@@ -854,7 +907,9 @@ while {1} {
     route_changed
   }
 }
-odb::dbDatabase_destroy $route_db
+if {$route_db ne ""} {
+  odb::dbDatabase_destroy $route_db
+}
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_2_eco_antennas.rpt]
 set drc_count [drt::detailed_route_num_drvs]
 puts "eco: $antenna_nets nets break the antenna rule, $drc_count routing violations left"

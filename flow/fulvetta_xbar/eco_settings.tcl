@@ -34,7 +34,17 @@ set eco_tie_slew 0.40
 # on two buffered constants and on the H-tree.
 set eco_split_slew 0.45
 set eco_split_buffer sky130_fd_sc_hd__buf_8
+# Longest step between the buffers of a split net, from the driver toward its farthest load.
+set eco_split_length 400.0
 
 # Rounds of the check of the routed wires against the H-tree's, each of which routes again the
 # nets that meet an H-tree wire and stops holding the H-tree nets that they met.
 set eco_check_rounds 3
+
+# Hold the H-tree's wires as special wires while the changed nets are routed (1), or route them
+# as nets with their rule, which the router may move (0). Held, the router crossed or came too
+# near the held wires in runs fulvetta_xbar_eco5, fulvetta_xbar_tree2 and fulvetta_xbar_eco6
+# (runs/closure_eco_hold.rst): it reads a special wire as a fixed shape with the layer's own
+# spacing and, at the south-east SRAM's clk1 tap, routed along held met1 to met3 wires. Routed
+# as nets with their rule, the router keeps the rule's spacing against every net it moves.
+set eco_hold_htree 0

@@ -99,6 +99,30 @@ foreach net $tree_nets {
 }
 puts "global route: rule $htree_rule on [llength $tree_nets] H-tree nets"
 
+# hold the H-tree's cells in place
+# The legalisation in each repair round below moved PLACED H-tree buffers, and the incremental
+# route then routed their nets again on met1 to met3 (runs/closure_htree_layers.rst). Cells
+# FIRM (FIXED in DEF) keep their places, so that the first route's H-tree guides can be put back.
+# The cells that the H-tree drives, the roots of the register trees below the taps among them,
+# are held too, since a moved load pin changes its net as a moved driver does.
+set fixed_cells 0
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr fixed_cells
+  }
+}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr fixed_cells
+    }
+  }
+}
+puts "global route: $fixed_cells H-tree cells and H-tree loads fixed"
+
 # route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $htree_layers
 foreach {layer adjustment} [list met1 $met1_adjustment met2 $met2_adjustment met3 $met3_adjustment \
@@ -113,73 +137,124 @@ report_stage_timing $::env(TOP_BUILD)/reports/5_1_grt_before_repair.rpt "global 
 
 # report the H-tree's routes
 # Each net's length on each layer is read from the router's segments and set against the sum of
-# the Manhattan distances from its driver to its loads. The clock layer range does not hold under
-# congestion, and runs on met3 are counted in the log.
-set segment_file $::env(TOP_BUILD)/5_1_grt_segments.txt
-write_global_route_segments $segment_file
-set handle [open $segment_file r]
-set lengths [dict create]
-while {[gets $handle line] >= 0} {
-  if {[llength $line] == 1 && $line ni {( )}} {
-    set net_name $line
-  } elseif {[llength $line] == 6 && [lindex $line 2] eq [lindex $line 5]} {
-    lassign $line x0 y0 layer_name x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {[dict exists $lengths $net_name $layer_name]} {
-      set length [expr {$length + [dict get $lengths $net_name $layer_name]}]
+# the Manhattan distances from its driver to its loads. The report is written after the first
+# route and again once the first route's H-tree segments are put back, ahead of the guides.
+# Returns the segment lines of each H-tree net and the length of its wire off met4 and met5.
+proc report_htree_routes {report_path} {
+  global tree_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set segment_file $::env(TOP_BUILD)/5_1_grt_segments.txt
+  write_global_route_segments $segment_file
+  set handle [open $segment_file r]
+  set lengths [dict create]
+  set segments [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+      set net_name $line
+      dict set segments $net_name {}
+    } elseif {[llength $line] == 6} {
+      dict lappend segments $net_name $line
+      if {[lindex $line 2] eq [lindex $line 5]} {
+        lassign $line x0 y0 layer_name x1 y1
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {[dict exists $lengths $net_name $layer_name]} {
+          set length [expr {$length + [dict get $lengths $net_name $layer_name]}]
+        }
+        dict set lengths $net_name $layer_name $length
+      }
+    } elseif {$line ni {( )}} {
+      close $handle
+      error "unknown line in the router's segments: $line"
     }
-    dict set lengths $net_name $layer_name $length
   }
+  close $handle
+  file delete $segment_file
+  set report [open $report_path w]
+  puts $report [format "%-28s %-16s %9s %9s %9s" net layers "route um" "off um" "dist um"]
+  set off_length 0.0
+  set off_nets 0
+  set layer_sums [dict create]
+  set tree_segments [dict create]
+  foreach net $tree_nets {
+    set net_name [$net getName]
+    if {![dict exists $segments $net_name]} {
+      close $report
+      error "the router has no route for the H-tree net $net_name"
+    }
+    dict set tree_segments $net_name [dict get $segments $net_name]
+    set driver_point {}
+    set load_points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver_point [list $x $y]
+      } else {
+        lappend load_points [list $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign $driver_point x0 y0
+    set distance 0.0
+    foreach point $load_points {
+      lassign $point x y
+      set distance [expr {$distance + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    }
+    set net_lengths {}
+    if {[dict exists $lengths $net_name]} {
+      set net_lengths [dict get $lengths $net_name]
+    }
+    set net_off 0.0
+    dict for {layer_name length} $net_lengths {
+      if {![dict exists $layer_sums $layer_name]} {
+        dict set layer_sums $layer_name 0.0
+      }
+      dict set layer_sums $layer_name [expr {[dict get $layer_sums $layer_name] + $length}]
+      if {$layer_name ni {met4 met5}} {
+        set net_off [expr {$net_off + $length}]
+      }
+    }
+    if {$net_off > 0.0} {
+      incr off_nets
+    }
+    set off_length [expr {$off_length + $net_off}]
+    puts $report [format "%-28s %-16s %9.1f %9.1f %9.1f" $net_name [join [lsort [dict keys $net_lengths]] ,] \
+      [tcl::mathop::+ 0.0 {*}[dict values $net_lengths]] $net_off $distance]
+  }
+  set sums {}
+  foreach layer_name [lsort [dict keys $layer_sums]] {
+    lappend sums [format "%s %.0f um" $layer_name [dict get $layer_sums $layer_name]]
+  }
+  puts $report "total: [join $sums {, }]; $off_nets nets with [format %.0f $off_length] um off met4 and met5"
+  close $report
+  puts "global route: [llength $tree_nets] H-tree nets, [join $sums {, }]; $off_nets nets with\
+    [format %.0f $off_length] um off met4 and met5, see [file tail $report_path]"
+  return $tree_segments
 }
-close $handle
-file delete $segment_file
-set report [open $::env(TOP_BUILD)/reports/5_1_htree_routes.rpt w]
-puts $report [format "%-28s %-16s %9s %9s" net layers "route um" "dist um"]
-set off_layers 0
-foreach net $tree_nets {
-  set driver_point {}
-  set load_points {}
+
+# Return each H-tree net's pins, with their places, so that a net whose pins the repairs changed
+# is known.
+proc htree_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    if {[$iterm isOutputSignal]} {
-      set driver_point [list $x $y]
-    } else {
-      lappend load_points [list $x $y]
-    }
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y]
   }
   foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend pins [list [$bterm getName]]
   }
-  lassign $driver_point x0 y0
-  set distance 0.0
-  foreach point $load_points {
-    lassign $point x y
-    set distance [expr {$distance + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-  }
-  set net_lengths {}
-  if {[dict exists $lengths [$net getName]]} {
-    set net_lengths [dict get $lengths [$net getName]]
-  }
-  set layers [lsort [dict keys $net_lengths]]
-  # A tap net that ends on a partition or SRAM clock pin is a leaf to the router, which gives it
-  # the signal layers. Such a stub is let through up to 50 um.
-  set stub [expr {$distance < 50.0}]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set stub 0
-    }
-  }
-  foreach layer_name $layers {
-    if {$layer_name ni {met4 met5} && !$stub} {
-      incr off_layers
-    }
-  }
-  puts $report [format "%-28s %-16s %9.1f %9.1f" [$net getName] [join $layers ,] \
-    [tcl::mathop::+ 0.0 {*}[dict values $net_lengths]] $distance]
+  return [lsort $pins]
 }
-close $report
-puts "global route: [llength $tree_nets] H-tree nets, $off_layers layers off met4 and met5, see 5_1_htree_routes.rpt"
+
+set first_segments [report_htree_routes $::env(TOP_BUILD)/reports/5_1_htree_routes.rpt]
+set first_pins [dict create]
+foreach net $tree_nets {
+  dict set first_pins [$net getName] [htree_pins $net]
+}
+write_guides $::env(TOP_BUILD)/5_1_grt_first.guide
 
 # repair on the routes' parasitics
 # The routes read far worse than the placement wires that the tree's repair saw (3,869 slew misses
@@ -237,7 +312,87 @@ if {$setup < $route_setup_limit || $hold < $route_hold_limit} {
   error [format "timing too far off for detailed routing (setup %.3f ns, hold %.3f ns)" $setup $hold]
 }
 
+# Read a guide file into a dictionary of each net's guide lines.
+proc read_guide_file {path} {
+  set guides [dict create]
+  set handle [open $path r]
+  set net_name ""
+  while {[gets $handle line] >= 0} {
+    if {$line eq "("} {
+      continue
+    } elseif {$line eq ")"} {
+      set net_name ""
+    } elseif {$net_name eq "" && [llength $line] == 1} {
+      set net_name $line
+      dict set guides $net_name {}
+    } elseif {$net_name ne "" && [llength $line] == 5} {
+      dict lappend guides $net_name $line
+    } else {
+      close $handle
+      error "unknown line in the guides $path: $line"
+    }
+  }
+  close $handle
+  return $guides
+}
+
+# put back the first route's H-tree guides
+# The incremental routes of the repair rounds route an H-tree net again whenever its pins move or
+# the repairs touch it, and then without the clock layer range: in run fulvetta_xbar_tree2 they
+# took H-tree guides from met4 and met5 onto met1 to met3 (runs/closure_htree_layers.rst). The
+# router's own read_global_route_segments cannot put back a few nets, since it replaces every
+# net's route with those that it reads. So the guides are written after the first route and
+# again now, and each H-tree net whose pins kept their places gets its first guides back in the
+# file that the detailed route reads; a net with a new pin (a diode) keeps its new guides and is
+# listed. The log gives the H-tree's guide length on each layer, summed over guide boxes along
+# their long side, ahead of the detailed route.
+write_guides $::env(TOP_BUILD)/5_1_grt_repaired.guide
+set first_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_first.guide]
+set repaired_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_repaired.guide]
+set restored 0
+set changed {}
+foreach net $tree_nets {
+  set net_name [$net getName]
+  if {![dict exists $first_guides $net_name] || ![dict exists $repaired_guides $net_name]} {
+    error "the H-tree net $net_name has no guides"
+  }
+  if {[dict get $first_pins $net_name] eq [htree_pins $net]} {
+    dict set repaired_guides $net_name [dict get $first_guides $net_name]
+    incr restored
+  } else {
+    lappend changed $net_name
+  }
+}
+set layer_sums [dict create]
+foreach net $tree_nets {
+  foreach guide [dict get $repaired_guides [$net getName]] {
+    lassign $guide x0 y0 x1 y1 layer_name
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    if {![dict exists $layer_sums $layer_name]} {
+      dict set layer_sums $layer_name 0.0
+    }
+    dict set layer_sums $layer_name [expr {[dict get $layer_sums $layer_name] + (max($dx, $dy) - min($dx, $dy)) / double($dbu)}]
+  }
+}
+set sums {}
+foreach layer_name [lsort [dict keys $layer_sums]] {
+  lappend sums [format "%s %.0f um" $layer_name [dict get $layer_sums $layer_name]]
+}
+puts "global route: first route's guides put back on $restored H-tree nets; pins changed on\
+  [llength $changed] nets: [lrange $changed 0 19]"
+puts "global route: H-tree guides [join $sums {, }]"
+set handle [open $::env(TOP_BUILD)/5_1_grt.guide w]
+dict for {net_name guides} $repaired_guides {
+  puts $handle $net_name
+  puts $handle "("
+  foreach guide $guides {
+    puts $handle $guide
+  }
+  puts $handle ")"
+}
+close $handle
+
 global_connect
 check_supply_pins
-write_guides $::env(TOP_BUILD)/5_1_grt.guide
 write_db $::env(TOP_BUILD)/5_1_grt.odb
