@@ -104,23 +104,33 @@ puts "global route: rule $htree_rule on [llength $tree_nets] H-tree nets"
 # route then routed their nets again on met1 to met3 (runs/closure_htree_layers.rst). Cells
 # FIRM (FIXED in DEF) keep their places, so that the first route's H-tree guides can be put back.
 # The cells that the H-tree drives, the roots of the register trees below the taps among them,
-# are held too, since a moved load pin changes its net as a moved driver does.
-set fixed_cells 0
-foreach inst [$block getInsts] {
-  if {[string match htree_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus FIRM
-    incr fixed_cells
-  }
-}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+# are held too, since a moved load pin changes its net as a moved driver does. The antenna repair
+# sets the cells whose gates it protects back to PLACED once it has placed its diodes (in run
+# fulvetta_xbar_gfix 32 H-tree nets had moved pins at the end of the stage), so the cells are held
+# again after each repair.
+proc fix_htree_cells {} {
+  global tree_nets
+  set block [ord::get_db_block]
+  set fixed 0
+  foreach inst [$block getInsts] {
+    if {[string match htree_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus FIRM
-      incr fixed_cells
+      incr fixed
     }
   }
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::antenna_diode
+          && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+    }
+  }
+  return $fixed
 }
+set fixed_cells [fix_htree_cells]
 puts "global route: $fixed_cells H-tree cells and H-tree loads fixed"
 
 # route
@@ -294,6 +304,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas_before_$round.rpt]
   puts "global route: round $round, $antenna_nets nets break the antenna rule before repair"
   repair_antennas $antenna_diode -iterations $route_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+  puts "global route: round $round, [fix_htree_cells] H-tree cells and loads fixed again after the antenna repair"
 }
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas.rpt]
 puts "global route: $antenna_nets nets break the antenna rule after repair"
@@ -350,18 +361,59 @@ write_guides $::env(TOP_BUILD)/5_1_grt_repaired.guide
 set first_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_first.guide]
 set repaired_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_repaired.guide]
 set restored 0
+set with_diodes 0
 set changed {}
+set window [expr {2 * round($htree_gcell * $dbu)}]
 foreach net $tree_nets {
   set net_name [$net getName]
   if {![dict exists $first_guides $net_name] || ![dict exists $repaired_guides $net_name]} {
     error "the H-tree net $net_name has no guides"
   }
-  if {[dict get $first_pins $net_name] eq [htree_pins $net]} {
+  set first [dict get $first_pins $net_name]
+  set now [htree_pins $net]
+  if {$first eq $now} {
     dict set repaired_guides $net_name [dict get $first_guides $net_name]
     incr restored
-  } else {
-    lappend changed $net_name
+    continue
   }
+  # A net whose first pins all stand and whose new pins are all diodes, which the antenna repair
+  # puts beside the gates that it protects, keeps its first guides and gains the repaired guide
+  # boxes within two G-cells of each diode, which join the diode to them.
+  set added {}
+  set kept 1
+  foreach pin $first {
+    if {$pin ni $now} {
+      set kept 0
+    }
+  }
+  foreach pin $now {
+    if {$pin ni $first} {
+      set inst [$block findInst [lindex $pin 0]]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $antenna_diode} {
+        set kept 0
+      }
+      lappend added $pin
+    }
+  }
+  if {!$kept} {
+    lappend changed $net_name
+    continue
+  }
+  set guides [dict get $first_guides $net_name]
+  foreach guide [dict get $repaired_guides $net_name] {
+    lassign $guide x0 y0 x1 y1
+    foreach pin $added {
+      lassign $pin inst_name mterm_name x y
+      if {$x0 <= $x + $window && $x1 >= $x - $window && $y0 <= $y + $window && $y1 >= $y - $window} {
+        if {$guide ni $guides} {
+          lappend guides $guide
+        }
+        break
+      }
+    }
+  }
+  dict set repaired_guides $net_name $guides
+  incr with_diodes
 }
 set layer_sums [dict create]
 foreach net $tree_nets {
@@ -379,8 +431,8 @@ set sums {}
 foreach layer_name [lsort [dict keys $layer_sums]] {
   lappend sums [format "%s %.0f um" $layer_name [dict get $layer_sums $layer_name]]
 }
-puts "global route: first route's guides put back on $restored H-tree nets; pins changed on\
-  [llength $changed] nets: [lrange $changed 0 19]"
+puts "global route: first route's guides put back on $restored H-tree nets, and with the guides\
+  to their new diodes on $with_diodes more; other pins changed on [llength $changed] nets: [lrange $changed 0 19]"
 puts "global route: H-tree guides [join $sums {, }]"
 set handle [open $::env(TOP_BUILD)/5_1_grt.guide w]
 dict for {net_name guides} $repaired_guides {

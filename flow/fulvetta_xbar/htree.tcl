@@ -80,26 +80,111 @@ proc add_buffer {name x y input_net master_name} {
   return $output_net
 }
 
-# Lay repeaters from one point to another, first along y (met4), then along x (met5), one
+# G-cell rows with room on met5
+# The global router lays a horizontal run in the G-cell row of its ends and gives it met5 only
+# where every G-cell of that row has a free met5 track after the layer adjustment. The met5
+# straps (1.6 um every 13.6 um) leave 0, 1 or 2 free tracks in a 6.9 um row, and with the 0.15
+# adjustment only a row with 2 keeps one: in run fulvetta_xbar_gfix the first route laid the
+# east arm (its end in a row with no free track), the gated and register paths from rows with 0
+# and both south SRAM clk0 paths (rows with 1) on met3, 3,788 um of the H-tree in all
+# (runs/closure_htree_layers.rst). So each horizontal run of the tree lies on the centre line of
+# the nearest row with at least two free met5 tracks, read from the straps and the track grid.
+proc met5_rows {} {
+  global block dbu htree_gcell
+  set layer [[ord::get_db_tech] findLayer met5]
+  set half_width [expr {[$layer getWidth] / 2.0}]
+  set spacing [$layer getSpacing]
+  set die [$block getDieArea]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [$box getTechLayer] eq $layer && [$box getDX] > [$die dx] / 2} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "no met5 strap across the die"
+  }
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no met5 track grid"
+  }
+  set gcell [expr {round($htree_gcell * $dbu)}]
+  set free [dict create]
+  foreach track [$grid getGridY] {
+    set blocked 0
+    foreach strap $straps {
+      lassign $strap low high
+      if {$track - $half_width - $spacing < $high && $track + $half_width + $spacing > $low} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      dict incr free [expr {$track / $gcell}]
+    }
+  }
+  set rows {}
+  dict for {row count} $free {
+    if {$count >= 2} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+set met5_good_rows {}
+# Return the centre line, in um, of the row with room on met5 nearest to a height in um.
+proc met5_row_y {y} {
+  global met5_good_rows htree_gcell
+  if {![llength $met5_good_rows]} {
+    set met5_good_rows [met5_rows]
+  }
+  set best ""
+  foreach row $met5_good_rows {
+    set centre [expr {($row + 0.5) * $htree_gcell}]
+    if {$best eq "" || abs($centre - $y) < abs($best - $y)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
+# Lay repeaters from one point to another, first along y (met4) to the row with room on met5
+# nearest the end point, then along x on that row (met5), then along y to the end point, one
 # about every segment and the last at the end point. Return the last buffer's output net.
 set buffer_count 0
 proc add_path {name from to input_net} {
-  global htree_segment htree_buffer buffer_count
+  global htree_segment htree_buffer buffer_count htree_gcell
   lassign $from x0 y0
   lassign $to x1 y1
-  set rise [expr {abs($y1 - $y0)}]
+  # A run shorter than two G-cells stays at the end point's height.
+  set row_y $y1
+  if {abs($x1 - $x0) >= 2 * $htree_gcell} {
+    set row_y [met5_row_y $y1]
+  }
+  set rise [expr {abs($row_y - $y0)}]
   set run [expr {abs($x1 - $x0)}]
-  set length [expr {$rise + $run}]
+  set drop [expr {abs($y1 - $row_y)}]
+  set length [expr {$rise + $run + $drop}]
   set count [expr {max(1, int(ceil($length / $htree_segment - 0.05)))}]
   set net $input_net
   for {set index 1} {$index <= $count} {incr index} {
     set distance [expr {$length * $index / $count}]
     if {$distance <= $rise} {
       set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]
-    } else {
+      set y [expr {$y0 + ($row_y > $y0 ? 1 : -1) * $distance}]
+    } elseif {$distance <= $rise + $run} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise)}]
-      set y $y1
+      set y $row_y
+    } else {
+      set x $x1
+      set y [expr {$row_y + ($y1 > $row_y ? 1 : -1) * ($distance - $rise - $run)}]
     }
     set net [add_buffer "${name}_$index" $x $y $net $htree_buffer]
     incr buffer_count
@@ -137,7 +222,8 @@ dict for {name iterm} $partition_pins {
   dict set pin_points $name [box_center [$iterm getBBox]]
   lappend pin_ys [lindex [dict get $pin_points $name] 1]
 }
-set center_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0}]
+# The arms run west and east at the centre height, on the row with room on met5 nearest to it.
+set center_y [met5_row_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0}]]
 set center [list $pin_x $center_y]
 
 # root and trunk

@@ -18,6 +18,8 @@ set scan_flop_pattern {sky130_fd_sc_hd__s*df*}
 # edge on the spine, 29 um from the pin.
 set htree_buffer sky130_fd_sc_hd__clkbuf_16
 set htree_segment 1000.0
+# The global router's G-cell (its GCELLGRID step), on which the H-tree's horizontal runs are laid.
+set htree_gcell 6.9
 set partition_tap_offset 10.0
 set sram_tap_offset 8.0
 set sram_tap_clearance 60.0
