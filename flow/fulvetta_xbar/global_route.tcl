@@ -107,25 +107,40 @@ puts "global route: rule $htree_rule on [llength $tree_nets] H-tree nets"
 # are held too, since a moved load pin changes its net as a moved driver does. The antenna repair
 # sets the cells whose gates it protects back to PLACED once it has placed its diodes (in run
 # fulvetta_xbar_gfix 32 H-tree nets had moved pins at the end of the stage), so the cells are held
-# again after each repair.
+# again after each repair. A FIRM cell keeps its place but not its orientation: in a scratch
+# build of the tree at c2c90c5, htree_trunk_1 went from R180 back to MX in this
+# stage, which moved its input pin by 8.7 um, so each held cell also gets its first orientation
+# back, and the cells are held once more ahead of the guides.
+set htree_orients [dict create]
 proc fix_htree_cells {} {
-  global tree_nets
+  global tree_nets htree_orients
   set block [ord::get_db_block]
-  set fixed 0
+  set cells {}
   foreach inst [$block getInsts] {
-    if {[string match htree_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-      $inst setPlacementStatus FIRM
-      incr fixed
+    if {[string match htree_* [$inst getName]]} {
+      lappend cells $inst
     }
   }
   foreach net $tree_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::antenna_diode
-          && [$inst getPlacementStatus] ne "FIRM"} {
-        $inst setPlacementStatus FIRM
-        incr fixed
+      if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::antenna_diode} {
+        lappend cells $inst
       }
+    }
+  }
+  set fixed 0
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![dict exists $htree_orients $name]} {
+      dict set htree_orients $name [$inst getOrient]
+    } elseif {[$inst getOrient] ne [dict get $htree_orients $name]} {
+      $inst setOrient [dict get $htree_orients $name]
+      incr fixed
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
     }
   }
   return $fixed
@@ -304,7 +319,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas_before_$round.rpt]
   puts "global route: round $round, $antenna_nets nets break the antenna rule before repair"
   repair_antennas $antenna_diode -iterations $route_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
-  puts "global route: round $round, [fix_htree_cells] H-tree cells and loads fixed again after the antenna repair"
+  puts "global route: round $round, [fix_htree_cells] H-tree cells and loads held again or turned back after the antenna repair"
 }
 set antenna_nets [check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas.rpt]
 puts "global route: $antenna_nets nets break the antenna rule after repair"
@@ -357,6 +372,7 @@ proc read_guide_file {path} {
 # file that the detailed route reads; a net with a new pin (a diode) keeps its new guides and is
 # listed. The log gives the H-tree's guide length on each layer, summed over guide boxes along
 # their long side, ahead of the detailed route.
+puts "global route: [fix_htree_cells] H-tree cells and loads held again or turned back ahead of the guides"
 write_guides $::env(TOP_BUILD)/5_1_grt_repaired.guide
 set first_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_first.guide]
 set repaired_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_repaired.guide]
