@@ -110,7 +110,7 @@ puts "global route: rule $htree_rule on [llength $tree_nets] H-tree nets"
 # again after each repair. A FIRM cell keeps its place but not its orientation: in a scratch
 # build of the tree at c2c90c5, htree_trunk_1 went from R180 back to MX in this
 # stage, which moved its input pin by 8.7 um, so each held cell also gets its first orientation
-# back, and the cells are held once more ahead of the guides.
+# and place back, and the cells are held once more ahead of the guides.
 set htree_orients [dict create]
 proc fix_htree_cells {} {
   global tree_nets htree_orients
@@ -132,10 +132,14 @@ proc fix_htree_cells {} {
   set fixed 0
   foreach inst $cells {
     set name [$inst getName]
+    set placement [list [$inst getOrient] {*}[$inst getLocation]]
     if {![dict exists $htree_orients $name]} {
-      dict set htree_orients $name [$inst getOrient]
-    } elseif {[$inst getOrient] ne [dict get $htree_orients $name]} {
-      $inst setOrient [dict get $htree_orients $name]
+      dict set htree_orients $name $placement
+    } elseif {$placement ne [dict get $htree_orients $name]} {
+      # setOrient keeps the origin and moves the cell's box, so the location is set after it.
+      lassign [dict get $htree_orients $name] orient x y
+      $inst setOrient $orient
+      $inst setLocation $x $y
       incr fixed
     }
     if {[$inst getPlacementStatus] ne "FIRM"} {
@@ -373,6 +377,7 @@ proc read_guide_file {path} {
 # listed. The log gives the H-tree's guide length on each layer, summed over guide boxes along
 # their long side, ahead of the detailed route.
 puts "global route: [fix_htree_cells] H-tree cells and loads held again or turned back ahead of the guides"
+check_placement -verbose
 write_guides $::env(TOP_BUILD)/5_1_grt_repaired.guide
 set first_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_first.guide]
 set repaired_guides [read_guide_file $::env(TOP_BUILD)/5_1_grt_repaired.guide]
