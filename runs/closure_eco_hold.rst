@@ -299,3 +299,61 @@ routing and record; open drc, lvs and electrical:
 * record: excepted endpoints 5,104 against 5,128 recorded; the recorded
   figures are run ``fulvetta_xbar_eco2``'s, since this run was not
   recorded.
+
+H-tree routed, not held (2160049)
+---------------------------------
+
+Holding the H-tree as special wires was tried in three runs
+(``fulvetta_xbar_eco5``, ``fulvetta_xbar_tree2``, ``fulvetta_xbar_eco6``),
+and in each the ECO's router routed signal nets across or beside the held
+wires without counting a violation. The ECO stage now routes the H-tree
+nets as nets with their rule (``eco_hold_htree`` 0 in
+``eco_settings.tcl``), which the router may move and keeps at the rule's
+spacing; the fill stage puts nothing back. The hold stays in the stage
+behind that setting. The stage's check of the H-tree against other nets now
+writes the database and runs the router's checker on it in a session of its
+own (``route_check.tcl``), which in run ``fulvetta_xbar_eco6`` was the only
+way it saw the shorts. A session of the check on a missing database or
+without its settings stops with an error.
+
+Long nets get a chain of buffers, at most 400 um apart, from the driver
+toward the farthest load, each load joining the nearest point of the chain;
+in a scratch session on the placed partition five nets of 800 to 1,060 um
+split so kept every load behind their chains (100 um steps there).
+
+The ECO stage of 2160049 (no hold, the check in a session of its own, the
+chains of buffers) ran by hand in a scratch folder on the detailed route of
+run ``fulvetta_xbar_gfix`` (6 threads, 2,662 s), followed by the fill and
+final stages there. It rerouted 1,084 nets around 455 new, resized or moved
+cells, split 77 long nets with 79 buffers (only two nets were long enough
+for two) and both buffered constants; its route and two antenna rounds
+ended with 0 violations and 0 antenna nets, and the check in a session of
+its own found no violation between an H-tree wire and another net (it
+listed 48 markers of single nets, 44 of them on li1 inside cells and four
+on met4 of H-tree nets, which it does not judge). The H-tree kept its wire:
+27,465 um after the ECO against 27,615 um before, in the same shares of the
+layers. The final stage read +0.006 ns of setup at ss and +0.034 ns of hold
+at ff, and 12 slew misses at ss: the worst, 1.09 ns on ``net30081``, is a
+net that the ECO's ``repair_design`` made (buffer ``wire30081`` at the
+south edge feeding ``u_target_port0/place27026`` 500 um north), whose
+global route ran 1,760 um, 1,083 um of it on met1, to x = 559 um and back,
+and which then took six diodes. Of the 1,083 nets that the ECO routed
+again, 15 got guides over twice their half perimeter (``net30081``,
+``net30078`` and 13 more in the target ports and the data crossbar); an
+incremental route with no congestion iterations gave 81 such nets and was
+not taken. Next: route such nets again after a chain split, in a second
+round of the stage, and judge their slew on extracted wires.
+
+Run ``fulvetta_xbar_gfix4`` (``make`` at e325a52, ECO stage at 8 threads,
+5,060 s): the ECO split 98 long nets with 99 buffers and both buffered
+constants, sized up 7 clock drivers and split 10 leaves, and rerouted
+1,072 nets around 472 cells; its route and three antenna rounds ended with
+0 violations and 0 antenna nets, and the check in a session of its own
+found no violation between an H-tree wire and another net. No H-tree net
+lost its rule; the tree kept its wire (28,480 um after the ECO, 28,439 um
+before, met1 to met3 29.3%). The final stage read -0.009 ns of setup at ss
+and +0.058 ns of hold at ff on the extracted wires, and 51 slew misses at
+ss: 33 of them are the diodes of ``eco_split_83_net``, the second half of
+a split net to one load, on which the three antenna rounds put 33 diodes
+(0.55 ns); the others are SRAM data pins of ``u_tagram1_lo`` (0.73 ns at
+``din0[10]``) and a pin pair in ``u_target_port1`` (0.63 ns).

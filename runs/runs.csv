@@ -68,3 +68,6 @@ fulvetta_xbar_eco4,4156164,fulvetta_xbar,ECO stage (stopped),,,,,,,"ECO changes 
 fulvetta_xbar_eco5,d3dae5b,fulvetta_xbar,sign-off,,,0.043,,,,"ECO changes on the old tree (ECO 5740 s; 69 long nets and 2 constants split; route 8381 to 0; antenna 33 to 4 to 1 to 1); final stage +0.068 ns setup at ss; SIGNOFF FAIL (24 passed): setup met (slack fails only on its stale pending row), slew 66 pins at ss, antenna 1 net (eco_split_58_net at an SRAM din pin), routing 3 met1 shorts and 4 met4 spacing misses beside held H-tree wires, LVS on the short, DRC 2 m4.2"
 fulvetta_xbar_tree2,d3dae5b,fulvetta_xbar,sign-off (not finished),0.033,,0.059,0,,,"tree at 168edbc (trunk repeater, south SRAM clk1 taps on the spine edges, tap aim 0.10 ns), ECO at d3dae5b; global route setup -0.276 ns; detailed route 9527 s, 0 violations, 0 antenna nets; ECO 12448 s, 91 long nets split, route 14538 to 0, antenna 46 to 0; WNS and hold are the final stage's on the extracted wires; sign-off not finished: setup met, antenna 0 nets, slew 53 pins at ss, routing 77 shorts and 1 spacing miss between held H-tree wires and signal nets routed across them; drc and lvs outstanding"
 fulvetta_xbar_eco6,987ab4f,fulvetta_xbar,sign-off,0.032,,0.058,0,,,"ECO at 987ab4f on the detailed route of run fulvetta_xbar_tree2 (ECO 15988 s; 156 H-tree nets held; route 14703 to 0; antenna 52 to 6 to 0; the stage's check read 0 H-tree conflicts); WNS and hold are the final stage's on the extracted wires; SIGNOFF FAIL (no --record; 26 passed; failed routing and record, open drc, lvs and electrical): setup, hold, clocks and antenna pass, slew 46 pins at ss, routing 21 short markers (6 pairs) at the south-east SRAM's clk1 tap and 14 met4 spacing misses beside held H-tree wires, LVS 3 shorts, DRC 5 m4.2; sign-off hold +0.059 ns"
+port_agent_gfix,2160049,port_agent,sign-off,1.261,0,0.099,0,0,243090,"partition rebuilt from an empty build folder (make port_agent-final port_agent-views, 4 threads a stage, 8 in the detailed route), then signoff run --record: SIGNOFF PASS (28 checks); every recorded figure equal to run port_agent_eco2's"
+fulvetta_xbar_gfix,2160049,fulvetta_xbar,detailed route,,,,0,0,,"top rebuilt from an empty build folder on the partition of run port_agent_gfix; H-tree cells and loads FIRM through the global route stage, first route's H-tree guides put back on 124 of 156 nets; global route 679 s, setup -0.301 ns at ss, hold +0.058 ns at ff, 0 antenna nets; detailed route 3545 s, 0 violations, 0 antenna nets; H-tree on met1 to met3 2.8/7.1/20.3% (runs/closure_htree_layers.rst); its ECO stage (eco.tcl as at 2160049) by hand in a scratch folder (6 threads, 2662 s): 0 H-tree conflicts in the check, 0 antenna nets, final stage +0.006 ns setup at ss, 12 slew pins"
+fulvetta_xbar_gfix4,e325a52,fulvetta_xbar,sign-off,-0.007,-0.007,0.058,0,0,645410,"make at e325a52 from the tree stage on (partition and top to scan as in run fulvetta_xbar_gfix; the stages from the tree on started again three times at c2c90c5, 0d8c885 and e325a52, each stopped within its global route or detailed route); global route 638 s (-0.345 ns setup at ss, all 155 H-tree nets on their first guides); detailed route 3051 s, 0 violations, 5 antenna nets; ECO 5060 s at 8 threads (H-tree not held; 98 long nets split by 99 buffers; route and 3 antenna rounds to 0 violations and 0 antenna nets; check in its own session 0 H-tree conflicts); signoff --record: SIGNOFF FAIL, 23 passed; failed routing, lvs and parasitics on one open (htree_sram_0_lo_clk1_1_clk), slack -0.0075 ns at ss on 1 endpoint, clocks 153 ps slew at tt on 4 pins, drc only on a stale pending row (0 m4.2 misses); open electrical (slew 50 pins at ss); no shorts and no spacing misses"
