@@ -491,8 +491,14 @@ on every top register on a port path (K1).
        about 0 ns at ss and 0.03 ns at ff. The tree stage now aims 0.10 ns
        ahead (168edbc), the aim that puts both corners near 0.02 ns on that
        line; run ``fulvetta_xbar_tree2`` was built with it to GDS, and its
-       clock report was not run (its sign-off did not finish)
-     - Open
+       clock report was not run (its sign-off did not finish). Run
+       ``fulvetta_xbar_gfix4`` (e325a52, the same aim, rebuilt from an empty
+       build folder): ``make clock-report`` puts the top's mean 0.018 ns
+       after the partitions' at ss (5.050 against 5.032 ns) and 0.035 ns
+       after at ff (1.904 against 1.869 ns), both within 50 ps, and passes;
+       hold meets at ff in its sign-off (+0.058 ns). Flat timing of that run
+       was not finished when this row was written
+     - Passed
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so
        its port-path hold differed from the top's sign-off by 0.36 ns.
