@@ -496,8 +496,10 @@ on every top register on a port path (K1).
        build folder): ``make clock-report`` puts the top's mean 0.018 ns
        after the partitions' at ss (5.050 against 5.032 ns) and 0.035 ns
        after at ff (1.904 against 1.869 ns), both within 50 ps, and passes;
-       hold meets at ff in its sign-off (+0.058 ns). Flat timing of that run
-       was not finished when this row was written
+       hold meets at ff in its sign-off (+0.058 ns), and ``make
+       flat-timing`` of that run meets hold on the core ports (into the
+       partitions +0.440 ns, out of them +0.127 ns at ff); it fails only on
+       the sign-off's setup miss at ss (-0.007 ns)
      - Passed
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so
