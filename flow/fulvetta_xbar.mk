@@ -26,7 +26,7 @@ TOP_STAGE = $(TOP_ENV) flow/common/run_stage.sh $(TOP_BUILD)
 
 .PHONY: fulvetta_xbar fulvetta_xbar-synth fulvetta_xbar-floorplan fulvetta_xbar-pins \
 	fulvetta_xbar-pdn fulvetta_xbar-place fulvetta_xbar-scan fulvetta_xbar-htree fulvetta_xbar-cts fulvetta_xbar-groute-final fulvetta_xbar-route \
-	fulvetta_xbar-final fulvetta_xbar-eco fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
+	fulvetta_xbar-final fulvetta_xbar-eco fulvetta_xbar-eco2 fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
 	fulvetta_xbar-image fulvetta_xbar-check fulvetta_xbar-check-fail fulvetta_xbar-flow-checks-fail fulvetta_xbar-clean top-stamp-force
 
 fulvetta_xbar: fulvetta_xbar-timing fulvetta_xbar-groute fulvetta_xbar-image
@@ -57,6 +57,7 @@ $(eval $(call top_stamp,cts_repair,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open
 $(eval $(call top_stamp,global_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/open.tcl $(TOP_DIR)/global_route.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,detail_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/detail_route.tcl))
 $(eval $(call top_stamp,eco,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/route_check.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stamp,eco2,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco2.tcl $(TOP_DIR)/route_check.tcl $(TOP_DIR)/open_check.py flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,fill,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/fill.tcl))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,routed_image,$(TOP_DIR)/routed_image.py))
@@ -141,7 +142,12 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/detail_
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
 	THREADS=8 $(TOP_STAGE) 5_2_eco $(TOP_DIR)/eco.tcl
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/fill.md5
+# A second round of repair on the ECO's own extracted wires, and a connectivity check of every net
+# on the written database; eco2.tcl says why.
+$(TOP_BUILD)/5_2_eco2.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/stamps/eco2.md5
+	THREADS=8 $(TOP_STAGE) 5_2_eco2 $(TOP_DIR)/eco2.tcl
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco2.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/final.md5
@@ -249,7 +255,7 @@ fulvetta_xbar-check-fail: $(TOP_BUILD)/3_2_place.odb
 
 # The timing stage must stop on unconstrained endpoints, here from an SDC with clocks alone, and
 # the global route stage on a keep-out whose routing obstructions are gone.
-fulvetta_xbar-flow-checks-fail: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/4_cts.odb
+fulvetta_xbar-flow-checks-fail: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_2_route.odb
 	@mkdir -p $(TOP_BUILD)/cases/reports
 	cp $< $(TOP_BUILD)/cases/3_2_place.odb
 	@if $(TOP_ENV) TOP_BUILD=$(abspath $(TOP_BUILD))/cases TOP_SDC=$(abspath tests/cases/fulvetta_xbar_clock_only.sdc) \
@@ -264,6 +270,16 @@ fulvetta_xbar-flow-checks-fail: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/4_cts.od
 		echo "fulvetta_xbar-flow-checks-fail: the global route stage routed a keep-out without obstructions"; exit 1; fi
 	@grep -q "the keep-out has no obstruction on met1" $(TOP_BUILD)/cases/logs/case_global_route.log
 	@echo "fulvetta_xbar-flow-checks-fail: the global route stage refused the open keep-out, as it must"
+	CASE_DB=$(abspath $(TOP_BUILD))/5_2_route.odb CASE_OUT=$(abspath $(TOP_BUILD))/cases/route_open.odb \
+		CASE_NET=$(abspath $(TOP_BUILD))/cases/route_open.net openroad -python -no_init -exit \
+		tests/cases/fulvetta_xbar_route_open.py > $(TOP_BUILD)/cases/logs/case_route_open.log 2>&1
+	CHECK_DB=$(abspath $(TOP_BUILD))/cases/route_open.odb CHECK_REPORT=$(abspath $(TOP_BUILD))/cases/route_open.rpt \
+		openroad -python -no_init -exit $(TOP_DIR)/open_check.py >> $(TOP_BUILD)/cases/logs/case_route_open.log 2>&1
+	@awk 'FNR == NR {want[$$1] = 1; count++; next} $$1 == "open" && ($$2 in want) && $$3 == 2 {found++} \
+		/^open_check: / {total = $$2} END {exit !(count > 1 && found == count && total == count)}' \
+		$(TOP_BUILD)/cases/route_open.net $(TOP_BUILD)/cases/route_open.rpt \
+		|| { echo "fulvetta_xbar-flow-checks-fail: the connectivity check missed the moved cell's nets or named others"; exit 1; }
+	@echo "fulvetta_xbar-flow-checks-fail: the connectivity check named the moved cell's nets open, as it must"
 
 fulvetta_xbar-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 fulvetta_xbar-pins: $(TOP_BUILD)/2_2_pins.odb
@@ -276,6 +292,7 @@ fulvetta_xbar-cts: $(TOP_BUILD)/4_cts.odb
 fulvetta_xbar-groute-final: $(TOP_BUILD)/5_1_grt.odb
 fulvetta_xbar-route: $(TOP_BUILD)/5_2_route.odb
 fulvetta_xbar-eco: $(TOP_BUILD)/5_2_eco.odb
+fulvetta_xbar-eco2: $(TOP_BUILD)/5_2_eco2.odb
 fulvetta_xbar-final: $(TOP_BUILD)/6_final.odb $(TOP_ANTENNA_LEFS)
 fulvetta_xbar-gds: $(TOP_BUILD)/6_final.gds
 fulvetta_xbar-routed-image: doc/images/fulvetta_xbar_routed.png doc/images/fulvetta_xbar_clock.png \

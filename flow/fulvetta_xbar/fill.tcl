@@ -3,10 +3,10 @@
 set ::clock_tree_built 1
 source $::env(TOP_DIR)/settings.tcl
 source $::env(TOP_DIR)/route_settings.tcl
-set stage_input $::env(TOP_BUILD)/5_2_eco.odb
+set stage_input $::env(TOP_BUILD)/5_2_eco2.odb
 source $::env(TOP_DIR)/open.tcl
 
-# The H-tree's wires stand as the ECO stage left them. That stage gives every held H-tree net its
+# The H-tree's wires stand as the ECO stages left them. That stage gives every held H-tree net its
 # wire from the detailed route back, shape for shape, and routes again only those that it no
 # longer holds; a put-back here of the detailed route's wire of every H-tree net with unchanged
 # pins laid two rerouted nets of run fulvetta_xbar_tree2 back across the signal nets on their old
