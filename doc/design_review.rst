@@ -182,8 +182,13 @@ no error and no overflow.
        run ``fulvetta_xbar_release`` flat timing agrees with the top's
        sign-off (-0.240 ns setup at ss, +0.016 ns hold at ff) and meets hold
        into the partitions (+1.209 ns at ss, +0.360 ns at ff) and out of
-       them (+0.877 ns, +0.202 ns); K1 passes there, and K2 is open
-     - Open
+       them (+0.877 ns, +0.202 ns); K1 passes there, and K2 is open.
+       Run ``fulvetta_xbar_r2a`` (second ECO round, fc0a967): ``make
+       flat-timing`` passes in both modes at ss and ff (setup +0.053 ns at
+       ss, hold +0.060 ns at ff; into the partitions +0.440 ns and out of
+       them +0.127 ns at ff), from the top sign-off's reference pins, and
+       ``make clock-report`` passes (K1 to K4 all pass)
+     - Passed
    * - S5
      - ``presetn`` alone returned the window to its reset value and sent it to
        the ``clk`` side, moving live lines to the other target.
@@ -397,8 +402,17 @@ synchronizers.
        the budgets still do not add the spread. In run
        ``fulvetta_xbar_eco2`` (ECO stage in the chain) the skew is 0.655 ns
        at ss, port registers lie within 0.270 ns, and hold out of the
-       partitions meets by 0.117 ns at ff
-     - Open
+       partitions meets by 0.117 ns at ff. The budgets were not changed;
+       the spread is bounded instead by the clock tree (K1: every top
+       register on a port path within 0.5 ns of the mean, judged by the
+       sign-off's ``port_skew`` and the clock report), and flat timing,
+       which times each register at its own arrival, shows what is left.
+       With the H-tree of run ``fulvetta_xbar_r2a`` the top's port
+       registers lie within 0.178 ns of their mean at ss and 0.064 ns at
+       ff, the skew is 0.487 ns at ss and 0.223 ns at ff (``make
+       clock-report``), and flat timing meets hold out of the partitions by
+       0.127 ns and into them by 0.440 ns at ff
+     - Passed
 
 These cases held. The request-buffer loop is 4 cycles (partition output
 register, buffer, grant, ``xbar_grant``, agent input register), so 2 entries
