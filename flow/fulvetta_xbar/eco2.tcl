@@ -251,38 +251,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # As in the ECO stage: a chain of buffers at steps of at most eco_split_length from the driver to
 # the farthest load, each load (diodes too) on the net of the nearest point of the chain. Here
 # the nets that the ECO made are judged on their own routed wires.
-# A chain point over a macro is left out. In run fulvetta_xbar_r2a (this stage without that
-# rule) the halfway point of u_tagram1_lo/net25361, whose single load sits 478 um away beyond the
-# SRAM u_tagram1_lo, fell on the SRAM; the legalizer put its buffer (eco2_split_8) at the SRAM's
-# south edge beside the driver, the buffer's net ran 913 um round the SRAM, 453 um of it on met1,
-# took 7 diodes in the antenna rounds, and its 8 pins were 8 of the 11 slew misses at ss in the
-# sign-off (0.560 ns, against 0.454 ns before the split). The ECO stage's eco_split_90 and this
-# stage's eco2_split_12 stand at that SRAM's two edges in the same way (2 more misses).
 set split_master [[ord::get_db] findMaster $eco_split_buffer]
 set dbu [$block getDbUnitsPerMicron]
-set eco2_macro_halo [expr {round(10.0 * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $eco2_macro_halo}] [expr {[$box yMin] - $eco2_macro_halo}] \
-      [expr {[$box xMax] + $eco2_macro_halo}] [expr {[$box yMax] + $eco2_macro_halo}]]
-  }
-}
-if {![llength $macro_boxes]} {
-  error "eco2: no macro in the database"
-}
-proc over_macro {point} {
-  global macro_boxes
-  lassign $point x y
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]
@@ -322,19 +292,10 @@ foreach entry $long_nets {
   set length [expr {[point_distance $origin $far_point] / double($dbu)}]
   set steps [expr {max(2, int(ceil($length / $eco_split_length)))}]
   set points [list $origin]
-  set dropped 0
   for {set step 1} {$step < $steps} {incr step} {
-    set point [list \
+    lappend points [list \
       [expr {[lindex $origin 0] + round(([lindex $far_point 0] - [lindex $origin 0]) * $step / double($steps))}] \
       [expr {[lindex $origin 1] + round(([lindex $far_point 1] - [lindex $origin 1]) * $step / double($steps))}]]
-    if {[over_macro $point]} {
-      incr dropped
-    } else {
-      lappend points $point
-    }
-  }
-  if {$dropped} {
-    puts [format "eco2: %s: %d of %d chain points over a macro left out" [$net getName] $dropped [expr {$steps - 1}]]
   }
   set groups [lrepeat [llength $points] {}]
   foreach load $loads {
@@ -354,7 +315,7 @@ foreach entry $long_nets {
     }
   }
   if {$last == 0} {
-    puts [format "eco2: %s (%.3f ns at ss, %.0f um to its farthest load) has no chain point with a load, left" \
+    puts [format "eco2: %s (%.3f ns at ss, %.0f um to its farthest load) has every load nearest its driver, left" \
       [$net getName] $worst $length]
     continue
   }
