@@ -170,7 +170,50 @@ The 11 slew pins at ss:
   detailed route, so the pin was among the 50 of run
   ``fulvetta_xbar_gfix4`` too.
 
-Change for run ``fulvetta_xbar_r2b``: a chain point within 10 um of a macro
-is left out (f7ba15f). Of the two nets above, the first would then not be
-split, and the second's new buffer would not stand at the SRAM's far edge.
-The H-tree pin needs the tree stage, which was not rerun here.
+Run ``fulvetta_xbar_r2b`` (reverted)
+------------------------------------
+
+Change: a chain point within 10 um of a macro is left out (f7ba15f). Of the
+two nets above, the first would then not be split, and the second's new
+buffer would not stand at the SRAM's far edge. The H-tree pin needs the tree
+stage, which was not rerun here.
+
+Stage log (4,922 s): 5 nets at ``u_tagram1_lo`` were left unsplit
+(``u_tagram1_lo/net24841``, ``u_tagram1_lo/net25361``,
+``eco_split_83_net``, ``eco_split_87_net``, ``eco_split_90_net``), 7 nets
+split; ``repair_design`` 62 cells resized and 21 buffers in 62 nets; 260 nets
+routed again; antenna rounds 20 nets and 79 diodes, 2 and 17, 1 and 12, and
+1 net left, ``net29982`` to ``u_tagram1_lo/u_macro/din0[4]``, which now
+carries 44 diodes (31 in run ``fulvetta_xbar_r2a``).
+
+Sign-off (not recorded): SIGNOFF FAIL, 24 checks passed. Against run
+``fulvetta_xbar_r2a`` it adds a real fail, ``antenna`` (``net29982`` on met4,
+side-area ratio 11,154.53 against 10,963.52), and keeps 7 slew pins at ss:
+``u_tagram1_lo/u_macro/din0[4]`` 0.625 ns (the antenna net),
+``u_data_crossbar/_2663_`` to ``_2664_/B`` 0.609 ns,
+``u_tagram1_lo/u_macro/din0[10]`` 0.519 ns, ``htree_delay_1/A`` 0.512 ns
+and ``u_data_crossbar/_2586_`` to ``_2587_/B`` 0.502 ns. DRC passes. The
+change was reverted (92441f1), so the committed flow is that of run
+``fulvetta_xbar_r2a`` again.
+
+What the two runs show: the antenna rounds stack diodes on nets that reach
+the SRAMs' inputs across the macro (31 and 44 on ``net29982``), and each
+diode both loads the net and, on its round's reroute, can lengthen it. The
+next attempt routes a chain round the macro, by points on the net's own
+routed wire, and splits a net that already carries diodes instead of giving
+it more.
+
+Clean ``make signoff`` at fc0a967
+---------------------------------
+
+``make signoff`` in a fresh clone at fc0a967 with an empty build folder,
+started at 04:55. The partition was signed off (SIGNOFF PASS, 28 checks;
+its stages 1,658 s). The top's stages took: placement 430 s, scan 83 s,
+tree 8 s, CTS 104 s, CTS repair 60 s, global route 836 s, detailed route
+3,947 s and ECO 5,300 s, each beside other runs. The ECO stage's log gives
+every line of run ``fulvetta_xbar_gfix4``'s ECO log again (cells split,
+nets rerouted, diodes, antenna rounds), and the new stage found the same
+open net in its input (``htree_sram_0_lo_clk1_1_clk``), so the flow repeats
+at its pinned thread counts. The run was stopped in the new stage, when the
+work of this pass had to end; the top's sign-off, ``make checks`` and
+``make views`` were not reached in it.

@@ -72,3 +72,6 @@ port_agent_gfix,2160049,port_agent,sign-off,1.261,0,0.099,0,0,243090,"partition 
 fulvetta_xbar_gfix,2160049,fulvetta_xbar,detailed route,,,,0,0,,"top rebuilt from an empty build folder on the partition of run port_agent_gfix; H-tree cells and loads FIRM through the global route stage, first route's H-tree guides put back on 124 of 156 nets; global route 679 s, setup -0.301 ns at ss, hold +0.058 ns at ff, 0 antenna nets; detailed route 3545 s, 0 violations, 0 antenna nets; H-tree on met1 to met3 2.8/7.1/20.3% (runs/closure_htree_layers.rst); its ECO stage (eco.tcl as at 2160049) by hand in a scratch folder (6 threads, 2662 s): 0 H-tree conflicts in the check, 0 antenna nets, final stage +0.006 ns setup at ss, 12 slew pins"
 fulvetta_xbar_gfix4,e325a52,fulvetta_xbar,sign-off,-0.007,-0.007,0.058,0,0,645410,"make at e325a52 from the tree stage on (partition and top to scan as in run fulvetta_xbar_gfix; the stages from the tree on started again three times at c2c90c5, 0d8c885 and e325a52, each stopped within its global route or detailed route); global route 638 s (-0.345 ns setup at ss, all 155 H-tree nets on their first guides); detailed route 3051 s, 0 violations, 5 antenna nets; ECO 5060 s at 8 threads (H-tree not held; 98 long nets split by 99 buffers; route and 3 antenna rounds to 0 violations and 0 antenna nets; check in its own session 0 H-tree conflicts); signoff --record: SIGNOFF FAIL, 23 passed; failed routing, lvs and parasitics on one open (htree_sram_0_lo_clk1_1_clk), slack -0.0075 ns at ss on 1 endpoint, clocks 153 ps slew at tt on 4 pins, drc only on a stale pending row (0 m4.2 misses); open electrical (slew 50 pins at ss); no shorts and no spacing misses"
 fulvetta_xbar_r2a,fc0a967,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,,"make fulvetta_xbar-eco2 at fc0a967 on the build folder of run fulvetta_xbar_gfix4 (new stage 5_2_eco2, 5515 s at 8 threads beside another run's detailed route: input 1 open net, setup -0.009 ns at ss on the ECO's extracted wires; 4 clock drivers sized up, 9 leaves split, 12 long nets split, repair_design 60 resized and 20 buffers, 1 setup resize; 264 nets rerouted, 8181 to 0 violations, antenna 23 then 5 then 0 nets; 0 H-tree conflicts, 0 open nets), then fill, final, GDS and images by make; WNS and hold are the sign-off's; signoff run (no --record): SIGNOFF FAIL, 25 passed, every fail a pending row with nothing under it (routing and LVS opens, parasitics, setup, clock-pin slew); open electrical: slew 11 pins at ss, worst 0.560 ns; clock-pin slew 109.6 ps at tt; IR 0.310%; make -k checks: all pass (flat timing setup +0.053 ns at ss, hold +0.060 ns at ff)"
+fulvetta_xbar_r2b,f7ba15f,fulvetta_xbar,sign-off,,,,0,0,,"as fulvetta_xbar_r2a with chain points over a macro left out (eco2 4922 s; 5 nets at u_tagram1_lo left unsplit; antenna rounds 20/79, 2/17, 1/12 nets/diodes, 1 net left); signoff run (no --record): SIGNOFF FAIL, 24 passed; antenna fails on net29982 at u_tagram1_lo din0[4] (44 diodes; 11154.53 against 10963.52 on met4); slew 7 pins at ss, worst 0.625 ns; reverted at 92441f1"
+port_agent_clean_fc0a967,fc0a967,port_agent,sign-off,,,,0,0,,"make signoff in a fresh clone with an empty build folder; partition stages 1658 s; SIGNOFF PASS (28 checks)"
+fulvetta_xbar_clean_fc0a967,fc0a967,fulvetta_xbar,ECO,,,,0,0,,"the same make signoff, top: global route 836 s, detailed route 3947 s, ECO 5300 s, whose log repeats run fulvetta_xbar_gfix4's ECO log line for line; the second round found the same open net in its input; stopped in the second round at the end of the pass (top sign-off, checks and views not reached)"
