@@ -26,7 +26,7 @@ TOP_STAGE = $(TOP_ENV) flow/common/run_stage.sh $(TOP_BUILD)
 
 .PHONY: fulvetta_xbar fulvetta_xbar-synth fulvetta_xbar-floorplan fulvetta_xbar-pins \
 	fulvetta_xbar-pdn fulvetta_xbar-place fulvetta_xbar-scan fulvetta_xbar-htree fulvetta_xbar-cts fulvetta_xbar-groute-final fulvetta_xbar-route \
-	fulvetta_xbar-final fulvetta_xbar-eco fulvetta_xbar-eco2 fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
+	fulvetta_xbar-final fulvetta_xbar-eco fulvetta_xbar-eco2 fulvetta_xbar-eco3 fulvetta_xbar-gds fulvetta_xbar-routed-image fulvetta_xbar-signoff fulvetta_xbar-timing fulvetta_xbar-groute \
 	fulvetta_xbar-image fulvetta_xbar-check fulvetta_xbar-check-fail fulvetta_xbar-flow-checks-fail fulvetta_xbar-clean top-stamp-force
 
 fulvetta_xbar: fulvetta_xbar-timing fulvetta_xbar-groute fulvetta_xbar-image
@@ -58,6 +58,7 @@ $(eval $(call top_stamp,global_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_se
 $(eval $(call top_stamp,detail_route,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/detail_route.tcl))
 $(eval $(call top_stamp,eco,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/route_check.tcl flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,eco2,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco2.tcl $(TOP_DIR)/route_check.tcl $(TOP_DIR)/open_check.py flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stamp,eco3,$(TOP_DIR)/settings.tcl $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/eco_settings.tcl $(TOP_DIR)/eco3.tcl $(TOP_DIR)/route_check.tcl $(TOP_DIR)/open_check.py $(TOP_DIR)/route_points.py flow/common/extract.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,fill,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/fill.tcl))
 $(eval $(call top_stamp,final,$(TOP_DIR)/route_settings.tcl $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stamp,routed_image,$(TOP_DIR)/routed_image.py))
@@ -147,7 +148,12 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/eco.md5
 $(TOP_BUILD)/5_2_eco2.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/stamps/eco2.md5
 	THREADS=8 $(TOP_STAGE) 5_2_eco2 $(TOP_DIR)/eco2.tcl
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco2.odb $(TOP_BUILD)/stamps/fill.md5
+# A third round: repeaters along the routed wire of each net whose loads still see slow edges;
+# eco3.tcl says why.
+$(TOP_BUILD)/5_2_eco3.odb: $(TOP_BUILD)/5_2_eco2.odb $(TOP_BUILD)/stamps/eco3.md5
+	THREADS=8 $(TOP_STAGE) 5_2_eco3 $(TOP_DIR)/eco3.tcl
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco3.odb $(TOP_BUILD)/stamps/fill.md5
 	$(TOP_STAGE) 5_3_fill $(TOP_DIR)/fill.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/final.md5
@@ -293,6 +299,7 @@ fulvetta_xbar-groute-final: $(TOP_BUILD)/5_1_grt.odb
 fulvetta_xbar-route: $(TOP_BUILD)/5_2_route.odb
 fulvetta_xbar-eco: $(TOP_BUILD)/5_2_eco.odb
 fulvetta_xbar-eco2: $(TOP_BUILD)/5_2_eco2.odb
+fulvetta_xbar-eco3: $(TOP_BUILD)/5_2_eco3.odb
 fulvetta_xbar-final: $(TOP_BUILD)/6_final.odb $(TOP_ANTENNA_LEFS)
 fulvetta_xbar-gds: $(TOP_BUILD)/6_final.gds
 fulvetta_xbar-routed-image: doc/images/fulvetta_xbar_routed.png doc/images/fulvetta_xbar_clock.png \

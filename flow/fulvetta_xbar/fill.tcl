@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source $::env(TOP_DIR)/settings.tcl
 source $::env(TOP_DIR)/route_settings.tcl
-set stage_input $::env(TOP_BUILD)/5_2_eco2.odb
+set stage_input $::env(TOP_BUILD)/5_2_eco3.odb
 source $::env(TOP_DIR)/open.tcl
 
 # The H-tree's wires stand as the ECO stages left them. That stage gives every held H-tree net its
