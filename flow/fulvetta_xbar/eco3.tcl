@@ -15,7 +15,9 @@
 # puts repeaters on its net at equal steps along the net's own routed wire (route_points.py, in
 # a session of its own), each moved off any macro along that wire, so that each repeater stands
 # where the wire already goes. Each load goes to the nearest repeater. An H-tree net's repeaters
-# are H-tree buffers, and their nets keep the H-tree's routing rule. It then routes the changed
+# are H-tree buffers, their nets keep the H-tree's routing rule, and each takes one of the tree
+# stage's fine delay cells out of its tap's path, so that the tap stays near its balanced time.
+# A net shorter than a step gets a larger driver instead. It then routes the changed
 # nets and checks the written database as the second round does. The procedures below repeat
 # those of eco2.tcl, which keeps its own copies so that this stage can change without a rerun of
 # the earlier rounds.
@@ -332,6 +334,53 @@ foreach entry $slow_nets {
       $iterm connect $next_net
     }
     set stage_net $next_net
+  }
+  # An H-tree repeater makes its tap later. In run fulvetta_xbar_r3, which had no such step, the
+  # repeater on htree_reg_south_0_clk made the south corridor's register tap 0.258 ns later at
+  # ss, and setup from that tap to the sw2 tap fell from +0.165 to -0.096 ns. The tree stage
+  # balanced each tap with a chain of delay cells ahead of its tap buffer, the fine ones
+  # (fine_delay_cell, a clkbuf_2) giving 0.175 to 0.222 ns each at ss in that run, so each H-tree
+  # repeater takes one fine delay cell out of the same path, the one nearest the tap.
+  if {$rule ne "NULL"} {
+    for {set count 0} {$count < $last} {incr count} {
+      set fine {}
+      set walk $stage_net
+      while {1} {
+        set sinks {}
+        foreach iterm [$walk getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+          }
+        }
+        if {[llength $sinks] != 1} {
+          break
+        }
+        set inst [[lindex $sinks 0] getInst]
+        if {![string match htree_delay_* [$inst getName]]} {
+          break
+        }
+        if {[[$inst getMaster] getName] eq $fine_delay_cell} {
+          set fine $inst
+        }
+        set walk [[$inst findITerm X] getNet]
+      }
+      if {$fine eq {}} {
+        puts "eco3: no fine delay cell left behind the repeaters of $name"
+        break
+      }
+      set fine_name [$fine getName]
+      set fine_in [[$fine findITerm A] getNet]
+      set fine_out [[$fine findITerm X] getNet]
+      foreach iterm [$fine_out getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $fine_in
+        }
+      }
+      odb::dbInst_destroy $fine
+      odb::dbNet_destroy $fine_out
+      puts "eco3: delay cell $fine_name ($fine_delay_cell) taken out of the path of $name"
+    }
   }
   set placed {}
   foreach point [lrange $all_points 1 $last] {
