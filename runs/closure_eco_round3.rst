@@ -210,7 +210,12 @@ present.
 
 Run ``fulvetta_xbar_r3c`` (ae07f72): ``signoff run --record`` on the same
 build folder, from a clone at ae07f72 whose ``build`` links to it, with
-``signoff/pending`` empty. RESULT_C
+``signoff/pending`` empty. It read::
+
+    SIGNOFF PASS fulvetta_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+with the same figures as r3b (setup +0.052696 ns, hold +0.060117 ns, power
+171.41 mW), now in ``runs/signoff.csv``.
 
 The lock check read N/A in these clones, which have no locked files beside
 them to compare. ``signoff run --only lock`` in the working checkout at

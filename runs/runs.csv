@@ -77,3 +77,4 @@ port_agent_clean_fc0a967,fc0a967,port_agent,sign-off,,,,0,0,,"make signoff in a 
 fulvetta_xbar_clean_fc0a967,fc0a967,fulvetta_xbar,ECO,,,,0,0,,"the same make signoff, top: global route 836 s, detailed route 3947 s, ECO 5300 s, whose log repeats run fulvetta_xbar_gfix4's ECO log line for line; the second round found the same open net in its input; stopped in the second round at the end of the pass (top sign-off, checks and views not reached)"
 fulvetta_xbar_r3,8266bf9,fulvetta_xbar,sign-off (stopped),-0.096,-0.189,,0,0,,"the clean make signoff's clone (fc0a967, fresh clone, empty build folder): its second round run to the end at eeea608 (5888 s; eco2 lines identical to run fulvetta_xbar_r2a), then make fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image at 8266bf9 (new stage 5_2_eco3, 963 s: 4 nets above 0.45 ns at ss, 7 repeaters on 3 nets, 1 driver sized up, 14 nets rerouted, 1 antenna round, 0 violations, 0 open nets); signoff run --record stopped after routing: electrical passes (slew 0 pins; fail only on the emptied pending row), slack fails on setup func ss -0.096 ns, 2 endpoints (u_tag_table0/entry[6] to u_target_port0/ret_data[9] and [33]): the H-tree repeater made the south register tap 0.258 ns later; make -k checks stopped"
 fulvetta_xbar_r3b,c6169b0,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same clone: make fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image at c6169b0 (5_2_eco3 858 s: as in fulvetta_xbar_r3, and delay cell htree_delay_56 taken out of the south register tap's path; 15 nets rerouted, 0 violations, 0 antenna nets, 0 open nets); signoff run --record: SIGNOFF FAIL, 28 passed, the one fail the emptied pending slew row; slew 0 pins, worst 0.4345 ns at ss; setup +0.0527 ns at ss, hold +0.0601 ns at ff; clock-pin slew 109.55 ps at tt; IR 0.30961%; power 171.41 mW; DRC, LVS pass; make -k checks beside it: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views present"
+fulvetta_xbar_r3c,ae07f72,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"signoff run --record on run fulvetta_xbar_r3b's build folder from a clone at ae07f72 (signoff/pending empty): SIGNOFF PASS, 29 passed (lock N/A in the clone; signoff run --only lock in the working checkout passes for both levels); figures in runs/signoff.csv"

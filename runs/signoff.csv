@@ -2,19 +2,19 @@ name,figure,value
 fulvetta_xbar,bench_return_latency_cycles,8
 fulvetta_xbar,bench_snoop_latency_cycles,8
 fulvetta_xbar,bench_sustained_beats_per_kcycle,1996
-fulvetta_xbar,cell_area_um2,645409
+fulvetta_xbar,cell_area_um2,646767
 fulvetta_xbar,core_area_um2,5.35571e+06
 fulvetta_xbar,die_area_um2,5.4066e+06
 fulvetta_xbar,excepted_endpoints,5126
 fulvetta_xbar,exceptions,10
-fulvetta_xbar,hold_slack_ns,0.058287
+fulvetta_xbar,hold_slack_ns,0.060117
 fulvetta_xbar,max_delays_ns,12.5
 fulvetta_xbar,period_ns,12.5
-fulvetta_xbar,power_mw,171.186
-fulvetta_xbar,setup_slack_ns,-0.007477
+fulvetta_xbar,power_mw,171.41
+fulvetta_xbar,setup_slack_ns,0.052696
 fulvetta_xbar,synth_cells,37591
 fulvetta_xbar,timed_endpoints,51209
-fulvetta_xbar,wire_length_um,3.94197e+06
+fulvetta_xbar,wire_length_um,3.93978e+06
 port_agent,bench_return_latency_cycles,8
 port_agent,bench_snoop_latency_cycles,8
 port_agent,bench_sustained_beats_per_kcycle,1996
