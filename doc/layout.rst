@@ -40,7 +40,7 @@ Clock tree
    :width: 600
    :alt: Clock H-tree of the top, with the trees below its taps
 
-The clock nets of the final database of run ``fulvetta_xbar_eco2b`` as
+The clock nets of the final database of run ``fulvetta_xbar_r3b`` as
 routed. The H-tree (thick) runs from the ``clk`` pin at the south edge (red)
 up the trunk to the center, west and east along the arms to a buffer beside
 each partition's ``clk`` pin, and from the hubs beside the center to the
@@ -56,7 +56,7 @@ Routed top
    :width: 600
    :alt: Routed top
 
-The routed top of run ``fulvetta_xbar_eco2b``, drawn from its DEF by
+The routed top of run ``fulvetta_xbar_r3b``, drawn from its DEF by
 ``flow/fulvetta_xbar/routed_image.py``. At this scale only the H-tree's wider
 wires and the power rows show, and the signal wires are too fine to see.
 
