@@ -35,15 +35,22 @@ ci:
 
 # Rebuild both levels to GDS, the top's clock tree included, and sign off each level, then run the
 # project's own checks on the final views and write the hand-off views. The partition goes first,
-# because the top reads its views and its sign-off result. Each level's sign-off writes to its own
-# folder.
+# because the top reads its views. The partition's sign-off runs while the top is built, and the
+# hand-off views are written while the top is signed off; each log is printed when it ends. The
+# project's checks read both sign-off folders, so they come last. Each level's sign-off writes to
+# its own folder.
 signoff:
 	@status=0; \
 	$(MAKE) port_agent-final port_agent-views || exit 1; \
-	signoff run signoff/port_agent.toml --out build/signoff/port_agent || status=1; \
-	$(MAKE) fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image || exit 1; \
+	mkdir -p build/logs; \
+	signoff run signoff/port_agent.toml --out build/signoff/port_agent > build/logs/signoff_port_agent.log 2>&1 & partition=$$!; \
+	$(MAKE) fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image || { wait $$partition; cat build/logs/signoff_port_agent.log; exit 1; }; \
+	wait $$partition || status=1; \
+	cat build/logs/signoff_port_agent.log; \
+	$(MAKE) views > build/logs/views.log 2>&1 & views=$$!; \
 	signoff run signoff/fulvetta_xbar.toml --out build/signoff/fulvetta_xbar || status=1; \
+	wait $$views || status=1; \
+	cat build/logs/views.log; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level, a check or a view did not pass"; fi; \
 	exit $$status
