@@ -38,9 +38,11 @@ ci:
 # because the top reads its views. The partition's sign-off runs while the top is built, and the
 # hand-off views are written while the top is signed off; each log is printed when it ends. The
 # project's checks read both sign-off folders, so they come last. Each level's sign-off writes to
-# its own folder.
+# its own folder. Magic, which sign-off runs for LVS, crashes when HOME is unset, so the recipe
+# gives it an empty home folder under build/ in that case.
 signoff:
 	@status=0; \
+	export HOME=$${HOME:-$(CURDIR)/build/home}; mkdir -p $$HOME; \
 	$(MAKE) port_agent-final port_agent-views || exit 1; \
 	mkdir -p build/logs; \
 	signoff run signoff/port_agent.toml --out build/signoff/port_agent > build/logs/signoff_port_agent.log 2>&1 & partition=$$!; \
