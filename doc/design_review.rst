@@ -187,7 +187,9 @@ no error and no overflow.
        flat-timing`` passes in both modes at ss and ff (setup +0.053 ns at
        ss, hold +0.060 ns at ff; into the partitions +0.440 ns and out of
        them +0.127 ns at ff), from the top sign-off's reference pins, and
-       ``make clock-report`` passes (K1 to K4 all pass)
+       ``make clock-report`` passes (K1 to K4 all pass); in run
+       ``fulvetta_xbar_clean_db0cf1a`` (the clean ``make signoff`` at db0cf1a) flat timing passes with
+       the same figures and the clock report passes
      - Passed
    * - S5
      - ``presetn`` alone returned the window to its reset value and sent it to
@@ -411,7 +413,10 @@ synchronizers.
        registers lie within 0.178 ns of their mean at ss and 0.064 ns at
        ff, the skew is 0.487 ns at ss and 0.223 ns at ff (``make
        clock-report``), and flat timing meets hold out of the partitions by
-       0.127 ns and into them by 0.440 ns at ff
+       0.127 ns and into them by 0.440 ns at ff. The clean ``make signoff``
+       (run ``fulvetta_xbar_clean_db0cf1a``) gives port registers within 0.213 ns at ss and
+       0.083 ns at ff, skew 0.516 ns at ss, and hold out of the partitions
+       +0.127 ns and into them +0.440 ns at ff
      - Passed
 
 These cases held. The request-buffer loop is 4 cycles (partition output
@@ -476,7 +481,10 @@ on every top register on a port path (K1).
        is 0.345 ns off the mean at ss in sign-off (``port_skew`` passes) and
        0.362 ns in the clock report (0.115 ns at ff). No ``tgt*`` input
        misses hold in sign-off or flat timing (run ``fulvetta_xbar_closure``
-       had 1.155 ns)
+       had 1.155 ns). Run ``fulvetta_xbar_clean_db0cf1a``: the furthest
+       port register is 0.213 ns off the mean at ss and 0.083 ns at ff
+       (clock report), ``port_skew`` passes in sign-off, and no ``tgt*``
+       input misses hold
      - Passed
    * - K2
      - The partition's 5.5 ns and the top's 5.0 ns core budgets count from
@@ -513,7 +521,10 @@ on every top register on a port path (K1).
        hold meets at ff in its sign-off (+0.058 ns), and ``make
        flat-timing`` of that run meets hold on the core ports (into the
        partitions +0.440 ns, out of them +0.127 ns at ff); it fails only on
-       the sign-off's setup miss at ss (-0.007 ns)
+       the sign-off's setup miss at ss (-0.007 ns). Run ``fulvetta_xbar_clean_db0cf1a`` (the clean
+       ``make signoff``): the top's mean is 0.019 ns after the partitions'
+       at ss (5.047 against 5.028 ns) and 0.036 ns after at ff (1.904
+       against 1.868 ns), and the clock report and flat timing pass
      - Passed
    * - K3
      - Flat timing took the mean again over both levels (about 4.14 ns), so
@@ -524,7 +535,9 @@ on every top register on a port path (K1).
      - ``make flat-timing``. Run ``fulvetta_xbar_release``: flat timing
        gives the same worst setup as the top's sign-off at ss (-0.240 ns)
        and the same worst hold at ff (+0.016 ns), from the sign-off's
-       reference pins
+       reference pins. Run ``fulvetta_xbar_clean_db0cf1a``: flat timing and the top's
+       sign-off give the same worst setup at ss (+0.053 ns) and hold at ff
+       (+0.060 ns)
      - Passed
    * - K4
      - Minimum delays of 0 ns leave the chip's tree no tolerance, and the
@@ -536,5 +549,7 @@ on every top register on a port path (K1).
      - Top sign-off and flat timing at ss and ff. Run
        ``fulvetta_xbar_release``: every path meets hold with the -0.1 ns
        minimum delays at each corner (+0.016 ns at ff), and the integration
-       notes give the reference arrival of both clocks from that run
+       notes give the reference arrival of both clocks from that run. Run ``fulvetta_xbar_clean_db0cf1a``: every path meets hold at
+       each corner (+0.060 ns at ff), and the integration notes now give
+       the reference arrival of both clocks from that run
      - Passed

@@ -13,7 +13,7 @@ Pins
 
 Every pin of the block stands on its die edge, on met3 at the west and east
 edges and on met2 at the north and south edges. The table counts the signal
-pins of each interface as the final database of run ``fulvetta_xbar_release`` places
+pins of each interface as the final database of run ``fulvetta_xbar_clean_db0cf1a`` places
 them (the die is 2,438.92 x 2,216.80 um, with its origin at the south-west
 corner). The pin order within each interface follows the port document, and
 ``fulvetta_xbar.lef`` gives every pin's shape.
@@ -107,9 +107,10 @@ Routing layers
    * - Top
      - met1 to met5
      - ``clk`` pin to the taps (the H-tree) and every clock net above the
-       leaves on met4 and met5, the H-tree 0.6 um wide on met4 (the router
-       moved some runs to met3, counted in each run's record); leaves on met1
-       to met5
+       leaves are routed for met4 and met5, the H-tree 0.6 um wide on met4;
+       the detailed router moved 29% of the H-tree's wire to met1 to met3
+       (8,307 of 28,499 um in run ``fulvetta_xbar_clean_db0cf1a``,
+       ``scripts/htree_layers.py``); leaves on met1 to met5
      - met1 rails, met4 and met5 straps
    * - Partition (``port_agent``)
      - met1 to met4
@@ -177,9 +178,11 @@ Both levels count from their own register mean: the partition's budgets from
 the mean arrival at its registers, the top's from the top register whose
 arrival is nearest the mean of the top's own registers (SRAMs and partitions
 left out). The top's clock tree puts both means on one time, so that the two
-levels' budgets split one cycle. On the final views of run ``fulvetta_xbar_release``
-the top's register mean stands 0.173 ns before the partitions' at ss (4.604 against 4.777 ns) and 0.033 ns before them at ff from the partitions' (limit
-0.05 ns, design review item K2).
+levels' budgets split one cycle. On the final views of run
+``fulvetta_xbar_clean_db0cf1a`` (clock report, which adds the 5% late derate) the top's register
+mean stands 0.019 ns after the partitions' at ss (5.047 against 5.028 ns) and
+0.036 ns after them at ff (1.904 against 1.868 ns), against a limit of
+0.05 ns (design review item K2).
 
 Cores
 -----
@@ -233,16 +236,16 @@ the block's register whose arrival is nearest the mean of all the block's own
 registers (SRAMs and partitions left out), taken at every corner. The clock
 tree stage balances the partitions' registers to the same mean, so that the
 partition's budgets count from the same time. On the routed top of run
-``fulvetta_xbar_release`` the top's mean stands 0.173 ns before the
-partitions' at ss, against a limit of 0.05 ns, which is open (design review
-item K2). The Liberty views carry the insertion delay in their
+``fulvetta_xbar_clean_db0cf1a`` the top's mean stands 0.019 ns after the partitions' at ss and
+0.036 ns after them at ff, against a limit of 0.05 ns (design review item
+K2). The Liberty views carry the insertion delay in their
 arcs from ``clk`` and ``pclk``, and you must time the chip with those views.
 
 The chip's tree must clock the cores' and the targets' interface registers at
 the reference arrival below, within 0.1 ns either way. Every minimum input and
 output delay of the block is -0.1 ns, which covers that window.
 
-.. list-table:: Reference arrival (run ``fulvetta_xbar_release``)
+.. list-table:: Reference arrival (run ``fulvetta_xbar_clean_db0cf1a``, sign-off's clock_arrival figures, both modes)
    :header-rows: 1
 
    * - Clock
@@ -250,15 +253,15 @@ output delay of the block is -0.1 ns, which covers that window.
      - tt (ns)
      - ff (ns)
    * - ``clk``
-     - 4.384
-     - 2.476
-     - 1.652
-   * - ``pclk``
+     - 4.807
+     - 2.708
      - 1.813
-     - 1.023
-     - 0.686
+   * - ``pclk``
+     - 1.801
+     - 1.008
+     - 0.675
 
-.. list-table:: Clock tree of ``clk`` (``fulvetta_xbar_release``, clock report)
+.. list-table:: Clock tree of ``clk`` (``fulvetta_xbar_clean_db0cf1a``, clock report, 5% late derate at ss)
    :header-rows: 1
 
    * - Figure
@@ -267,24 +270,24 @@ output delay of the block is -0.1 ns, which covers that window.
      - ff
    * - Partition tap arrivals, spread
      - 0.100 ns
-     - 0.010 ns
-     - 0.004 ns
+     - 0.032 ns
+     - 0.016 ns
    * - Skew at the registers of both levels
      - 0.700 ns
-     - 0.766 ns (not met)
-     - 0.301 ns
+     - 0.516 ns
+     - 0.239 ns
    * - Insertion delay, latest register
      - 6.000 ns
-     - 5.146 ns
-     - 1.960 ns
+     - 5.272 ns
+     - 1.994 ns
    * - Top registers on port paths, furthest from their mean
      - 0.500 ns
-     - 0.362 ns
-     - 0.115 ns
+     - 0.213 ns
+     - 0.083 ns
    * - Top register mean against partition register mean
      - 0.050 ns
-     - 0.173 ns, top earlier (not met)
-     - 0.033 ns, top earlier
+     - 0.019 ns, top later
+     - 0.036 ns, top later
 
 The H-tree is built by ``flow/fulvetta_xbar/htree.tcl`` from the floorplan
 that the database holds: it finds the ``clk`` pin, the four partitions'
@@ -325,7 +328,7 @@ supply pins and the SRAMs' met4 rings.
 
 The figures below are sign-off's, at tt, with the activity of the workload
 that sign-off simulates on each level's netlist (about 205 us of traffic), in
-runs ``port_agent_release`` and ``fulvetta_xbar_release``.
+runs ``port_agent_clean_db0cf1a`` and ``fulvetta_xbar_clean_db0cf1a``.
 
 .. list-table::
    :header-rows: 1
@@ -334,16 +337,16 @@ runs ``port_agent_release`` and ``fulvetta_xbar_release``.
      - Top, whole block
      - One partition
    * - Total power
-     - 170.5 mW
+     - 171.4 mW
      - 17.52 mW
    * - Clock tree
-     - 24.3 mW
+     - 25.0 mW
      - 6.12 mW
    * - Registers
      - 27.4 mW
      - 8.55 mW
    * - Logic
-     - 12.3 mW
+     - 12.5 mW
      - 2.85 mW
    * - Partitions and SRAMs
      - 106.5 mW (four partitions at 17.52 mW each, and four SRAMs)
@@ -352,7 +355,7 @@ runs ``port_agent_release`` and ``fulvetta_xbar_release``.
      - 38.3 uW
      - 0.096 uW
    * - Static IR drop (limit)
-     - 0.308% (5.54 mV) (2%)
+     - 0.310% (5.57 mV) (2%)
      - 0.0094% (0.17 mV) (1%)
 
 The static IR-drop limit of 3% is split as 2% in the top's grid and 1% in
@@ -373,7 +376,7 @@ Test
 The block has 20 scan chains with 24,402 flops, each chain in one clock
 domain, stitched by placement and never ending on a synchronizer's first
 stage. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The
-counts are those of the scan stages of both levels in run ``fulvetta_xbar_release``.
+counts are those of the scan stages of both levels in run ``fulvetta_xbar_clean_db0cf1a``.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ Placement density of the spine
    :alt: Standard-cell area per bin over the placed top
 
 Standard-cell area per 20 x 20 um bin of the placed top of run
-``fulvetta_xbar_release`` (commit a60dcf2, placement density 0.40), from
+``fulvetta_xbar_clean_db0cf1a`` (commit db0cf1a, placement density 0.40), from
 white (empty) to dark red (a bin full of cells), with the partitions and SRAMs
 outlined in blue and the keep-out in green. The spine's cells spread over
 broad regions of mid-range density, with the ordering point and crossbar
@@ -40,7 +40,7 @@ Clock tree
    :width: 600
    :alt: Clock H-tree of the top, with the trees below its taps
 
-The clock nets of the final database of run ``fulvetta_xbar_r3b`` as
+The clock nets of the final database of run ``fulvetta_xbar_clean_db0cf1a`` as
 routed. The H-tree (thick) runs from the ``clk`` pin at the south edge (red)
 up the trunk to the center, west and east along the arms to a buffer beside
 each partition's ``clk`` pin, and from the hubs beside the center to the
@@ -56,7 +56,7 @@ Routed top
    :width: 600
    :alt: Routed top
 
-The routed top of run ``fulvetta_xbar_r3b``, drawn from its DEF by
+The routed top of run ``fulvetta_xbar_clean_db0cf1a``, drawn from its DEF by
 ``flow/fulvetta_xbar/routed_image.py``. At this scale only the H-tree's wider
 wires and the power rows show, and the signal wires are too fine to see.
 
@@ -67,5 +67,5 @@ Routed partition
    :width: 300
    :alt: Routed port-agent partition
 
-The partition as signed off (run ``port_agent_closure``, at the same partition inputs as ``port_agent_release``), drawn from its GDS
+The partition as signed off (run ``port_agent_clean_db0cf1a``), drawn from its GDS
 by ``flow/port_agent/routed_image.py``.

@@ -1,5 +1,5 @@
 Top H-tree: routing the tree alone and holding it
-================================================
+=================================================
 
 The detailed router moves 29% of the H-tree's wire onto met1 to met3 (*Top
 H-tree: layers of the routed tree*). These runs looked for the cause and

@@ -78,3 +78,6 @@ fulvetta_xbar_clean_fc0a967,fc0a967,fulvetta_xbar,ECO,,,,0,0,,"the same make sig
 fulvetta_xbar_r3,8266bf9,fulvetta_xbar,sign-off (stopped),-0.096,-0.189,,0,0,,"the clean make signoff's clone (fc0a967, fresh clone, empty build folder): its second round run to the end at eeea608 (5888 s; eco2 lines identical to run fulvetta_xbar_r2a), then make fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image at 8266bf9 (new stage 5_2_eco3, 963 s: 4 nets above 0.45 ns at ss, 7 repeaters on 3 nets, 1 driver sized up, 14 nets rerouted, 1 antenna round, 0 violations, 0 open nets); signoff run --record stopped after routing: electrical passes (slew 0 pins; fail only on the emptied pending row), slack fails on setup func ss -0.096 ns, 2 endpoints (u_tag_table0/entry[6] to u_target_port0/ret_data[9] and [33]): the H-tree repeater made the south register tap 0.258 ns later; make -k checks stopped"
 fulvetta_xbar_r3b,c6169b0,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same clone: make fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image at c6169b0 (5_2_eco3 858 s: as in fulvetta_xbar_r3, and delay cell htree_delay_56 taken out of the south register tap's path; 15 nets rerouted, 0 violations, 0 antenna nets, 0 open nets); signoff run --record: SIGNOFF FAIL, 28 passed, the one fail the emptied pending slew row; slew 0 pins, worst 0.4345 ns at ss; setup +0.0527 ns at ss, hold +0.0601 ns at ff; clock-pin slew 109.55 ps at tt; IR 0.30961%; power 171.41 mW; DRC, LVS pass; make -k checks beside it: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views present"
 fulvetta_xbar_r3c,ae07f72,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"signoff run --record on run fulvetta_xbar_r3b's build folder from a clone at ae07f72 (signoff/pending empty): SIGNOFF PASS, 29 passed (lock N/A in the clone; signoff run --only lock in the working checkout passes for both levels); figures in runs/signoff.csv"
+fulvetta_xbar_htree_alone,fc0a967,fulvetta_xbar,detailed route (scratch),,,,,0,,"scratch sessions at 4 threads on the clean build's 5_1_grt.odb with scratch copies of the route scripts (not in the repository): the H-tree nets routed alone on guides moved to met4 and met5 and widened by one G-cell leave 7.5% of the tree's wire off met4 and met5 (29% in the committed stage), 0 violations in 297 s; the full route with that tree held FIXED reached 0 violations (51:44) but its antenna repair stops on the held nets (ANT-0016); record runs/closure_htree_route_first.rst"
+port_agent_clean_db0cf1a,db0cf1a,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a fresh clone with an empty build folder and HOME unset; partition to views 1721 s; its sign-off inside make signoff: 27 passed, LVS failed (magic exited with -11, since magic crashes when HOME is unset); signoff run --record and signoff run --release on the same build folder with HOME set, from the working checkout: SIGNOFF PASS (28 passed) and SIGNOFF PASS (29 passed); figures equal to runs/signoff.csv"
+fulvetta_xbar_clean_db0cf1a,db0cf1a,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff (db0cf1a, fresh clone, empty build folder, HOME unset), uninterrupted, 419 min in all: global route 1080 s, detailed route 3911 s, ECO 7497 s (scratch runs beside it), second round 6382 s, third round 899 s; every stage log equal to the clean run at fc0a967 and run fulvetta_xbar_r3b but for times; its sign-off: 29 passed, LVS failed (magic exited with -11, HOME unset); make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --release on the same build folder with HOME set, from the working checkout: SIGNOFF PASS, 31 passed (lock and record pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW)"
