@@ -286,6 +286,28 @@ fulvetta_xbar-flow-checks-fail: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/4_cts.od
 		$(TOP_BUILD)/cases/route_open.net $(TOP_BUILD)/cases/route_open.rpt \
 		|| { echo "fulvetta_xbar-flow-checks-fail: the connectivity check missed the moved cell's nets or named others"; exit 1; }
 	@echo "fulvetta_xbar-flow-checks-fail: the connectivity check named the moved cell's nets open, as it must"
+	@# eco3's repeater points must stop, writing no report, on a net that is not in the database, on a
+	@# request line that does not parse and on a net whose wire misses a load (the moved cell above).
+	@# The last is a listed miss: route_points.py joins a pin to the nearest node of the wire however
+	@# far it lies, and gives that net points. Every case runs; the target fails if any passed.
+	echo "no_such_net_in_the_top 50" > $(TOP_BUILD)/cases/points_missing.txt
+	echo "$$(head -n 1 $(TOP_BUILD)/cases/route_open.net) 50 extra" > $(TOP_BUILD)/cases/points_unparsed.txt
+	head -n 1 $(TOP_BUILD)/cases/route_open.net | sed 's/$$/ 50/' > $(TOP_BUILD)/cases/points_open.txt
+	@failed=0; \
+	for case in "missing ../5_2_route.odb route_points: no net no_such_net_in_the_top" \
+	    "unparsed ../5_2_route.odb route_points: unparsed request line" "open route_open.odb does not reach"; do \
+	  set -- $$case; name=$$1; db=$(abspath $(TOP_BUILD))/cases/$$2; shift 2; message="$$*"; \
+	  rm -f $(TOP_BUILD)/cases/points_$$name.rpt; \
+	  if CHECK_DB=$$db POINTS_REQUEST=$(abspath $(TOP_BUILD))/cases/points_$$name.txt \
+	      POINTS_REPORT=$(abspath $(TOP_BUILD))/cases/points_$$name.rpt openroad -python -no_init -exit \
+	      $(TOP_DIR)/route_points.py > $(TOP_BUILD)/cases/logs/case_points_$$name.log 2>&1; then \
+	    echo "fulvetta_xbar-flow-checks-fail: route_points.py passed the $$name request"; failed=1; \
+	  elif [ -e $(TOP_BUILD)/cases/points_$$name.rpt ]; then \
+	    echo "fulvetta_xbar-flow-checks-fail: route_points.py wrote a report for the $$name request"; failed=1; \
+	  elif ! grep -qF "$$message" $(TOP_BUILD)/cases/logs/case_points_$$name.log; then \
+	    echo "fulvetta_xbar-flow-checks-fail: route_points.py failed the $$name request without '$$message'"; failed=1; \
+	  else echo "fulvetta_xbar-flow-checks-fail: route_points.py stopped on the $$name request, as it must"; fi; \
+	done; exit $$failed
 
 fulvetta_xbar-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 fulvetta_xbar-pins: $(TOP_BUILD)/2_2_pins.odb

@@ -224,9 +224,24 @@ ae07f72 passed for both levels (2 of 2 items each).
 What is not done
 ----------------
 
-* ``route_points.py`` is a flow step, not a check, and has no bad-input case
-  of its own; it stops on a missing net, wire, driver or load, and the stage
-  stops when it writes no report or a line that does not parse.
+* ``route_points.py`` is a flow step, and ``make
+  fulvetta_xbar-flow-checks-fail`` now gives it three bad requests. On the
+  build folder of run ``fulvetta_xbar_clean_db0cf1a`` (by hand: the
+  connectivity case's database and these three requests, not the whole
+  target), it stopped with no report on a net that is not in the top
+  (``route_points: no net no_such_net_in_the_top``) and on a request line
+  of three fields (``route_points: unparsed request line``). It did not
+  stop on the third, a net whose load was moved 20 um east off its wire
+  (``_00_``, load ``place16994/A``, from
+  ``tests/cases/fulvetta_xbar_route_open.py``): it wrote
+  ``points _00_ 9.3 place16994/A 1 1283630 833510``, because a pin that no
+  wire node touches is joined to the nearest node however far it lies.
+  This is a listed miss, and the target fails on it. In the flow, the
+  second round's connectivity check (``open_check.py``) runs on the
+  database that the third round reads, so an open net reaches this script
+  only if that check misses it. Bounding the join (a pin farther from the
+  wire than its own box is a miss) changes the third round's inputs and
+  reruns it and every stage after it; it was not made.
 * The causes upstream stay: the ECO stage and the second round still place
   a split net's buffers on straight lines, and the tree stage starts every
   path of a quadrant from one hub column, so the router detours H-tree nets
