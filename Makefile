@@ -46,7 +46,7 @@ signoff:
 	$(MAKE) port_agent-final port_agent-views || exit 1; \
 	mkdir -p build/logs; \
 	signoff run signoff/port_agent.toml --out build/signoff/port_agent > build/logs/signoff_port_agent.log 2>&1 & partition=$$!; \
-	$(MAKE) fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-routed-image || { wait $$partition; cat build/logs/signoff_port_agent.log; exit 1; }; \
+	$(MAKE) fulvetta_xbar-final fulvetta_xbar-gds fulvetta_xbar-image fulvetta_xbar-routed-image || { wait $$partition; cat build/logs/signoff_port_agent.log; exit 1; }; \
 	wait $$partition || status=1; \
 	cat build/logs/signoff_port_agent.log; \
 	$(MAKE) views > build/logs/views.log 2>&1 & views=$$!; \

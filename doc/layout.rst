@@ -14,8 +14,16 @@ Placed top
    :width: 600
    :alt: Placed top with the four port-agent partitions
 
-The placed top of run ``fulvetta_xbar_place_d``, drawn by
-``flow/fulvetta_xbar/image.py``. It has not been redrawn since.
+The placed top of run ``fulvetta_xbar_clean_240ee69`` (the ``make signoff``
+at 240ee69), drawn by ``flow/fulvetta_xbar/image.py`` from that run's
+``3_2_place.def`` with the command of ``make fulvetta_xbar-image``, run by
+hand beside the run's global route, and now drawn by ``make signoff``.
+Partitions are green, SRAMs orange, the keep-out and the south corridor of
+the target ports outlined in red, and the standard cells blue. The spine's
+cells stand in groups between the north and south SRAM pairs and beside the
+partitions' inner edges, with open space between the groups, and the
+corridor between the south SRAMs is full. Which unit each group holds was
+not drawn.
 
 Placement density of the spine
 ------------------------------
