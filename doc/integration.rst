@@ -8,6 +8,13 @@ the protocol and the registers are defined in *Fulvetta-XBAR ports and
 registers* (``interface.rst``), and the block itself in *Fulvetta-XBAR
 specification* (``specification.rst``).
 
+The figures in these notes name run ``fulvetta_xbar_clean_db0cf1a`` or
+``port_agent_clean_db0cf1a``, or an earlier run. The ``make signoff`` of
+release 1.0 (runs ``port_agent_clean_240ee69`` and
+``fulvetta_xbar_clean_240ee69``, commit 240ee69) built the same databases:
+every stage's log is the same line for line, and its sign-off figures and
+clock report equal those of the db0cf1a runs.
+
 Pins
 ----
 

@@ -1,12 +1,111 @@
 Both levels from one make signoff
 =================================
 
-This record gives the ``make signoff`` run from an empty build folder that
-the sign-off of both levels and release 1.0 rest on: runs
-``port_agent_clean_db0cf1a`` and ``fulvetta_xbar_clean_db0cf1a``.
+This record gives two ``make signoff`` runs from an empty build folder. The
+sign-off of both levels and release 1.0 rest on the second, at the release
+commit 240ee69: runs ``port_agent_clean_240ee69`` and
+``fulvetta_xbar_clean_240ee69``, in which both levels' own sign-off steps
+gave SIGNOFF PASS. The first, at db0cf1a (runs ``port_agent_clean_db0cf1a``
+and ``fulvetta_xbar_clean_db0cf1a``), built the same databases, but its
+sign-off steps stopped in LVS.
 
-The run
--------
+The run at 240ee69
+------------------
+
+A fresh clone of 240ee69 (tag ``v1.0``), with no ``build`` folder, ran
+``make signoff`` once, from 00:12 to 06:11 (6.0 h), with HOME unset, alone
+on the machine but for the record and release sign-off runs named below.
+Every stage ran at its pinned thread count. Since db0cf1a only the Makefile
+changed (f2a16b6: a home folder for magic when HOME is unset), so every
+stage's input equals that of the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - First run (db0cf1a)
+   * - Partition, synthesis to views
+     - 1,622
+     - 1,721
+   * - Top placement
+     - 428
+     - 540
+   * - Top global route
+     - 806
+     - 1,080
+   * - Top detailed route
+     - 4,076
+     - 3,911
+   * - ECO
+     - 6,218
+     - 7,497
+   * - Second repair round
+     - 4,800
+     - 6,382
+   * - Third repair round
+     - 780
+     - 899
+   * - Top sign-off (inside ``make signoff``)
+     - about 1,420
+     - about 1,620
+
+Every stage log of both levels equals the first run's line for line, but
+for times, memory and the build folder's path (compared from global
+placement to the final stage at the top). The pictures that ``make
+signoff`` redrew are byte for byte those committed; the GDS files differ
+by checksum, as in the first run.
+
+Sign-off inside ``make signoff``, with HOME unset:
+
+* ``port_agent``: ``SIGNOFF PASS port_agent: 28 passed; not applicable:
+  lock, frozen, macros, rebuilt, levels, faults``, LVS among the passes;
+* ``fulvetta_xbar``: ``SIGNOFF PASS fulvetta_xbar: 30 passed; not
+  applicable: lock, frozen, rebuilt, faults``, with LVS (11 of 11 items) and
+  DRC (3 of 3, 1,405 s) passing. Lock reads N/A in a clone, which has no
+  locked files beside it.
+
+The main figures are those of the first run and of ``runs/signoff.csv``:
+setup +0.052696 ns at ss, hold +0.060117 ns at ff, 171.41 mW, cell area
+6.4677e+05 um2 and wire 3.9398e+06 um at the top, as the figures line
+prints them; setup +1.2607 ns, hold +0.098862 ns, 17.521 mW at the
+partition.
+
+``signoff run --record`` on the results, from the working checkout with
+``build`` linked to this run's build folder and HOME set, each into its own
+folder, beside the run:
+
+* ``port_agent``: SIGNOFF PASS, 28 passed (lock passes; record N/A, the
+  figures written); ``--release``: SIGNOFF PASS, 29 passed;
+* ``fulvetta_xbar``: SIGNOFF PASS, 30 passed (lock passes; record N/A, the
+  figures written), beside the top's sign-off inside ``make signoff``.
+
+Both record runs left ``runs/signoff.csv`` unchanged, since the figures
+equal those there.
+
+``make -k checks`` and ``make views`` inside this run passed, with the
+figures of the first run::
+
+    scan_shift_sim: PASS: 4 chains, 4006 flops
+    scan_shift_sim: PASS: 20 chains, 24402 flops
+    flat_timing: func slow: setup WNS 0.053 TNS 0.000 ns, hold WNS 0.365 TNS 0.000 ns
+    flat_timing: func fast: hold into_partition worst slack 0.440 ns
+    flat_timing: func fast: hold out_of_partition worst slack 0.127 ns
+    flat_timing: PASS: setup and hold met flat in every mode and corner
+    check_targets: PASS: 7 targets
+    clock_report: slow: tap_spread_ns 0.032 against 0.100: ok
+    clock_report: slow: skew_ns 0.516 against 0.700: ok
+    clock_report: slow: insertion_ns 5.272 against 6.000: ok
+    clock_report: slow: port_register_offset_ns 0.213 against 0.500: ok
+    clock_report: slow: level_offset_ns 0.019 against 0.050: ok
+    clock_report: fast: level_offset_ns 0.036 against 0.050: ok
+    views: all 24 views present
+
+and the four-state simulation passed at both levels. ``make signoff``
+ended with exit status 0.
+
+The first run, at db0cf1a
+-------------------------
 
 A fresh clone of db0cf1a, with a new and empty ``build`` folder, ran
 ``make signoff`` once, from 16:46 to 23:46 (7.0 h), with HOME unset, as
@@ -49,7 +148,7 @@ run at fc0a967 line for line, but for times and memory, and the third
 round's log is that of run ``fulvetta_xbar_r3b`` line for line.
 
 Sign-off
---------
+~~~~~~~~
 
 Both sign-off runs inside ``make signoff`` failed in LVS alone, where magic
 stopped at its start::
@@ -123,7 +222,7 @@ The top's release run read::
 
 
 Own checks and views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make -k checks`` inside the same ``make signoff`` passed every check,
 with the figures of run ``fulvetta_xbar_r3b``::
@@ -148,9 +247,8 @@ routed picture, drawn from this build, are byte for byte those committed.
 What is not done
 ----------------
 
-* The sign-off verdicts come from runs on the build folder of this
-  ``make signoff``, not from the sign-off steps inside it, which stopped in
-  LVS for the reason above. A ``make signoff`` at f2a16b6 or later, from an
-  empty build folder, was not run.
+* In the first run the sign-off verdicts came from runs on its build
+  folder, not from the sign-off steps inside it, which stopped in LVS for
+  the reason above. The run at 240ee69 gave them inside ``make signoff``.
 * The H-tree is still 29% on met1 to met3 after the detailed route (run
   record *Top H-tree: layers of the routed tree*).
