@@ -78,7 +78,9 @@ folder, beside the run:
 * ``port_agent``: SIGNOFF PASS, 28 passed (lock passes; record N/A, the
   figures written); ``--release``: SIGNOFF PASS, 29 passed;
 * ``fulvetta_xbar``: SIGNOFF PASS, 30 passed (lock passes; record N/A, the
-  figures written), beside the top's sign-off inside ``make signoff``.
+  figures written), beside the top's sign-off inside ``make signoff``;
+  ``--release`` after the run: ``SIGNOFF PASS fulvetta_xbar: 31 passed;
+  not applicable: frozen, rebuilt, faults``, its record check passing.
 
 Both record runs left ``runs/signoff.csv`` unchanged, since the figures
 equal those there.

@@ -82,4 +82,4 @@ fulvetta_xbar_htree_alone,fc0a967,fulvetta_xbar,detailed route (scratch),,,,,0,,
 port_agent_clean_db0cf1a,db0cf1a,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a fresh clone with an empty build folder and HOME unset; partition to views 1721 s; its sign-off inside make signoff: 27 passed, LVS failed (magic exited with -11, since magic crashes when HOME is unset); signoff run --record and signoff run --release on the same build folder with HOME set, from the working checkout: SIGNOFF PASS (28 passed) and SIGNOFF PASS (29 passed); figures equal to runs/signoff.csv"
 fulvetta_xbar_clean_db0cf1a,db0cf1a,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff (db0cf1a, fresh clone, empty build folder, HOME unset), uninterrupted, 419 min in all: global route 1080 s, detailed route 3911 s, ECO 7497 s (scratch runs beside it), second round 6382 s, third round 899 s; every stage log equal to the clean run at fc0a967 and run fulvetta_xbar_r3b but for times; its sign-off: 29 passed, LVS failed (magic exited with -11, HOME unset); make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --release on the same build folder with HOME set, from the working checkout: SIGNOFF PASS, 31 passed (lock and record pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW)"
 port_agent_clean_240ee69,240ee69,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a fresh clone of the release commit 240ee69 with no build folder and HOME unset; partition to views 1622 s; its sign-off inside make signoff: SIGNOFF PASS, 28 passed (lock N/A in the clone); signoff run --record on its results from the working checkout: SIGNOFF PASS, 28 passed, runs/signoff.csv unchanged; signoff run --release: SIGNOFF PASS, 29 passed"
-fulvetta_xbar_clean_240ee69,240ee69,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff, uninterrupted, 00:12 to 06:11 (6.0 h), exit 0: placement 428 s, global route 806 s, detailed route 4076 s, ECO 6218 s, second round 4800 s, third round 780 s; every stage log equal to run fulvetta_xbar_clean_db0cf1a but for times; its sign-off: SIGNOFF PASS, 30 passed (lock N/A in the clone), LVS and DRC pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW; make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --record on its results from the working checkout: SIGNOFF PASS, 30 passed, runs/signoff.csv unchanged"
+fulvetta_xbar_clean_240ee69,240ee69,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff, uninterrupted, 00:12 to 06:11 (6.0 h), exit 0: placement 428 s, global route 806 s, detailed route 4076 s, ECO 6218 s, second round 4800 s, third round 780 s; every stage log equal to run fulvetta_xbar_clean_db0cf1a but for times; its sign-off: SIGNOFF PASS, 30 passed (lock N/A in the clone), LVS and DRC pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW; make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --record on its results from the working checkout: SIGNOFF PASS, 30 passed, runs/signoff.csv unchanged; signoff run --release: SIGNOFF PASS, 31 passed"
