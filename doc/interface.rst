@@ -659,7 +659,10 @@ before the reset are never delivered, and the targets must be reset with
 values, and the error status, counters and records, which ``presetn`` alone
 resets, keep what they had recorded. An injection armed in ``ERR_INJECT`` and
 not yet applied is dropped, and bit 0 reads as zero once the next status copy
-has arrived.
+has arrived. This holds for every ``ERR_INJECT`` write that completes before
+``rst_n`` rises, and a write in the first 8 ``pclk`` cycles after the rise can
+be dropped too, so arm an injection only after ``CONFIG_STATUS`` bit 0 is 1
+again.
 
 ``presetn`` alone clears the ``pclk`` domain's control state. While it is
 asserted, ``apb_pready`` is low. After release, the register block waits for a
@@ -672,8 +675,12 @@ which are then copied to the ``clk`` domain. Traffic continues throughout. The
 error status, counters and error records are cleared in both domains, and
 ``IRQ_ENABLE`` returns to its reset value. In the ``clk`` domain they leave
 reset through their own two-stage synchronizer, so error events of the first 2
-``clk`` cycles after ``presetn`` rises are not counted. With ``test_mode`` high
-the synchronizer is passed and counting starts 2 cycles earlier.
+``clk`` cycles after ``presetn`` rises are not counted. With ``test_mode``
+high the synchronizer is passed and counting starts 2 cycles earlier. A
+configuration write whose copy is still pending in the register block when
+``presetn`` falls (``CONFIG_STATUS`` bit 1 high) can be lost, and the registers
+then read back the configuration in use. A copy that has left the register
+block lands whole and is read back.
 
 Registers
 ---------

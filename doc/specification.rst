@@ -163,9 +163,9 @@ The top's own logic synthesizes to 21,607 cells, against the estimate of
        waits in the read queue only when a write command takes ``tgt<t>_req``
    * - Register block
      - 12 registers
-     - APB3 in the ``pclk`` domain. The configuration crosses to ``clk``, and
-       a status snapshot crosses back, each by a request and acknowledge
-       handshake with held data
+     - APB3 in the ``pclk`` domain. The configuration and the status clears
+       cross to ``clk``, and a status snapshot crosses back, each by a request
+       and acknowledge handshake with held data
    * - Error status
      - 4 status bits, 2 counters, 2 records
      - In the ``clk`` domain, reset by ``presetn`` through its own
@@ -591,7 +591,7 @@ instant.
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``pclk`` enters on the north edge and clocks only the register block and the
-``pclk`` side of the two handshakes. It gets a small tree of its own
+``pclk`` side of the three handshakes. It gets a small tree of its own
 from the clock tree stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind a
 wrapper, with ``scan_en`` on the cell's scan enable, so every gate is open
 during shift. Synchronizers are behind a wrapper too.
@@ -600,7 +600,7 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
-two-stage synchronizers. The top has three of them.
+two-stage synchronizers. The top has five of them.
 
 .. list-table::
    :header-rows: 1
@@ -612,17 +612,23 @@ two-stage synchronizers. The top has three of them.
    * - ``u_reset_sync_clk``
      - ``rst_n``
      - ``clk``
-     - The top's ``clk`` logic, including the ``clk`` copy of the
-       configuration
+     - The top's ``clk`` logic, including the ``clk`` end of the
+       configuration copy
+   * - ``u_reset_sync_copy``, then ``u_reset_sync_copy_hold``
+     - ``rst_n``
+     - ``pclk``
+     - The ``pclk`` end of the configuration copy, held in reset for four
+       ``pclk`` edges after ``rst_n`` rises
    * - ``u_reset_sync_pclk``
      - ``presetn``
      - ``pclk``
-     - The register block and the ``pclk`` ends of both handshakes
+     - The register block, the launch of both copies and the ``pclk`` ends of
+       the status clear copy and the snapshot
    * - ``u_reset_sync_status``
      - ``presetn``
      - ``clk``
-     - The error status, counters and records, and the ``clk`` ends of both
-       handshakes
+     - The error status, counters and records, and the ``clk`` ends of the
+       status clear copy and the snapshot
 
 Each port agent has its own ``rst_n`` synchronizer, so its release can differ
 from the center's by a cycle. This is harmless because every credit counter
@@ -641,18 +647,19 @@ what each reset does inside the block.
      - ``pclk`` domain
    * - ``rst_n`` alone
      - Cleared, with the target interfaces, except the error status and the
-       handshake ends. After release, credits are announced again (2 request,
-       4 source and 8 snoop credits per port, 8 response credits per target).
-       The configuration copy resets to zero and is invalid, so nothing is
-       granted until a new copy arrives
-     - Keeps its registers and error status. APB accesses complete. The next
-       status snapshot shows the invalid copy, and the register block then
-       sends its configuration. ``CONFIG_STATUS`` bit 0 is low until the copy
-       has arrived
+       ends of the status clear copy and the snapshot. After release, credits
+       are announced again (2 request, 4 source and 8 snoop credits per port,
+       8 response credits per target). The configuration copy is invalid and
+       its arm is cleared, so nothing is granted until a new copy arrives
+     - Keeps its registers and error status. APB accesses complete. A
+       configuration copy that is pending or in flight is dropped, with its
+       arm. The next status snapshot shows the invalid copy, and the register
+       block then sends its configuration. ``CONFIG_STATUS`` bit 0 is low
+       until the copy has arrived
    * - ``presetn`` alone
-     - Keeps running on its copy. The error status, counters and records are
-       cleared. The held data of the configuration copy has no reset, so a copy
-       in flight never delivers mixed bits
+     - Keeps running on its copy. A configuration copy in flight lands whole.
+       The error status, counters and records are cleared, and status clears
+       in flight are dropped
      - After release, the register block waits for a status snapshot and loads
        ``SLOT_TABLE``, ``WIN_MASK``, ``WIN_MATCH`` and ``ERR_INJECT`` from the
        ``clk`` copy before it completes any APB access. It sends its own
@@ -667,12 +674,63 @@ The read-back after ``presetn`` keeps the address window in use. If the
 target 1 would move to target 0 while the cores run, and data would be read from
 and written back to the wrong target.
 
+Configuration and status crossings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three toggle handshakes cross between the clocks, each with a held word that
+has no reset. Both ends of each handshake are in one reset domain, so a reset
+clears both ends together and never delivers part of a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Direction
+     - Reset domain of both ends
+     - Held word
+   * - Configuration copy
+     - ``pclk`` to ``clk``
+     - ``rst_n``
+     - ``SLOT_TABLE``, the window, the injection field and its arm
+   * - Status clear copy
+     - ``pclk`` to ``clk``
+     - ``presetn``
+     - The clears of ``ERR_STATUS``, ``CORR_COUNT`` and ``UNCORR_COUNT``
+   * - Status snapshot
+     - ``clk`` to ``pclk``
+     - ``presetn``
+     - The ``clk`` copy of the configuration and the error status
+
+Logic of one reset domain reads the other's only through a ``sync_2ff``, so
+the asynchronous assertion of one reset reaches no load enable and no held
+word of the other. The register block sends both copies in one ``pclk`` cycle.
+The held words are written at that edge and the launch follows one edge later,
+so a ``presetn`` edge that leaves the held words mixed also clears the launch
+before it is taken. The launch reaches the configuration copy's ``pclk`` end
+through ``u_launch_sync``. The copy's state returns to the register block
+through ``u_copy_pending_sync``, and the register block counts the copy busy
+for the 5 ``pclk`` cycles from its send until the request shows there.
+
+The ``clk`` copy resets only its valid bit and its arm. Its fields keep their
+values through ``rst_n`` and are ignored until a new copy lands. A snapshot
+taken at an edge where ``rst_n`` is asserted therefore holds either the copy in
+use before the reset or an invalid copy, and the register block loads only a
+valid one.
+
+``rst_n`` drops every injection armed before the register block has seen it.
+The register block sees the reset through ``u_copy_reset_sync``, and from then
+on it drops any arm that it still holds or that is written until that
+synchronizer releases. An arm sent in the 2 or 3 cycles before the register
+block sees the reset is launched into a ``pclk`` end that is still in reset,
+because ``u_reset_sync_copy_hold`` holds that end for four ``pclk`` edges after
+``rst_n`` rises.
+
 Status snapshots are pulled by the ``pclk`` side, which asks for the next one
 as soon as the previous one has arrived. A snapshot is applied only if no copy
 toward ``clk`` was pending or in flight from its request to its arrival, so it
 always shows the effect of every finished copy. A write to ``ERR_STATUS``,
 ``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
-once, and the ``clk`` side clears its own copy when the next configuration copy
+once, and the ``clk`` side clears its own copy when the next status clear copy
 lands. The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an
 APB write of ``ERR_INJECT`` arms an injection. Its target and kind travel in
 every copy. The error records keep the lowest port or target when several fail
@@ -971,13 +1029,15 @@ segment) it takes 1.5 ns at ss.
 Both budgets are rounded up to 0.1 ns. They must be taken again from the
 longest placed wire of the four placements (R0, MX, MY and R180).
 
-Two handshakes cross between ``clk`` and ``pclk``: the configuration copy
-toward ``clk`` and the status snapshot toward ``pclk``. Each request and
+Three handshakes cross between ``clk`` and ``pclk``: the configuration copy
+and the status clear copy toward ``clk`` and the status snapshot toward
+``pclk``. Each request and
 acknowledge passes through a ``sync_2ff``. The held data is stable from before
 the request until the acknowledge, so these paths have a maximum delay of
-12.5 ns without clock latency and no hold check, in both directions. The third
-crossing is ``presetn``, which also enters the ``clk`` domain through
-``u_reset_sync_status`` and is bounded as a reset pin. The SRAMs have a typical
+12.5 ns without clock latency and no hold check, in both directions. The reset
+pins cross too: ``presetn`` also enters the ``clk`` domain through
+``u_reset_sync_status``, and ``rst_n`` the ``pclk`` domain through
+``u_reset_sync_copy``. Both are bounded as reset pins. The SRAMs have a typical
 Liberty view only, so their paths are derated and every figure that rests on
 them is an estimate.
 

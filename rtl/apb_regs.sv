@@ -28,6 +28,7 @@ module apb_regs
   output logic              send_clear_corrected,
   output logic              send_clear_uncorrected,
   input  logic              copy_busy,
+  input  logic              copy_reset,
 
   // snapshot from the clk domain
   input  logic              snapshot_valid,
@@ -159,6 +160,7 @@ module apb_regs
   end
 
   // one-shot fields of the copy
+  // An arm that rst_n catches before it has been sent is dropped.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       send_inject_write <= 1'b0;
@@ -166,7 +168,7 @@ module apb_regs
       send_clear_corrected <= 1'b0;
       send_clear_uncorrected <= 1'b0;
     end else begin
-      send_inject_write <= inject_write || (send_inject_write && !send);
+      send_inject_write <= (inject_write || (send_inject_write && !send)) && !copy_reset;
       send_clear_status <= (status_write ? pwdata[3:0] : 4'd0) | (send ? 4'd0 : send_clear_status);
       send_clear_corrected <= corrected_write || (send_clear_corrected && !send);
       send_clear_uncorrected <= uncorrected_write || (send_clear_uncorrected && !send);

@@ -5,6 +5,7 @@ module config_sync
 (
   input  logic              pclk,
   input  logic              prst_n,
+  input  logic              copy_rst_n,
   input  logic              clk,
   input  logic              rst_n,
   input  logic              status_rst_n,
@@ -21,6 +22,7 @@ module config_sync
   input  logic              send_clear_corrected,
   input  logic              send_clear_uncorrected,
   output logic              copy_busy,
+  output logic              copy_reset,
 
   // snapshot to the register block
   output logic              snapshot_valid,
@@ -57,73 +59,131 @@ module config_sync
   input  logic [9:0]        tag_error
 );
 
-  localparam int COPY_W = 32 + 2 * LINE_W + 1 + 3 + 4 + 2;
+  localparam int COPY_W = 32 + 2 * LINE_W + 1 + 3;
+  localparam int CLEAR_W = 4 + 2;
   localparam int SNAPSHOT_W = 1 + 32 + 2 * LINE_W + 3 + 4 + 16 + 16 + 3 + 10;
+  localparam int LAUNCH_CYCLES = 5;
 
-  logic                  copy_request;
-  logic                  copy_ack_pclk;
-  logic                  copy_request_clk;
-  logic                  copy_seen;
-  logic                  copy_land;
-  logic                  copy_clock;
-  logic [COPY_W-1:0]     copy_hold;
-  logic [31:0]           copy_slot_table;
-  logic [LINE_W-1:0]     copy_win_mask;
-  logic [LINE_W-1:0]     copy_win_match;
-  logic                  copy_inject_write;
-  logic [2:0]            copy_inject;
+  logic                     held_clock;
+  logic                     copy_launch;
+  logic [LAUNCH_CYCLES-1:0] launch_wait;
+  logic                     launch_copy_side;
+  logic                     copy_request;
+  logic                     copy_ack_pclk;
+  logic                     copy_pending;
+  logic                     copy_pending_pclk;
+  logic                     copy_request_clk;
+  logic                     copy_seen;
+  logic                     copy_land;
+  logic [COPY_W-1:0]        copy_hold;
+  logic [31:0]              copy_slot_table;
+  logic [LINE_W-1:0]        copy_win_mask;
+  logic [LINE_W-1:0]        copy_win_match;
+  logic                     copy_inject_write;
+  logic [2:0]               copy_inject;
+  logic                     copy_running_pclk;
 
-  logic                  snapshot_request;
-  logic                  snapshot_started;
-  logic                  snapshot_ack_pclk;
-  logic                  snapshot_request_clk;
-  logic                  snapshot_seen;
-  logic                  snapshot_load;
-  logic                  snapshot_clock;
-  logic [SNAPSHOT_W-1:0] snapshot_hold;
+  logic                     clear_request;
+  logic                     clear_ack_pclk;
+  logic                     clear_request_clk;
+  logic                     clear_seen;
+  logic [CLEAR_W-1:0]       clear_hold;
 
-  // pclk side of the configuration copy
+  logic                     snapshot_request;
+  logic                     snapshot_started;
+  logic                     snapshot_ack_pclk;
+  logic                     snapshot_request_clk;
+  logic                     snapshot_seen;
+  logic                     snapshot_load;
+  logic                     snapshot_clock;
+  logic [SNAPSHOT_W-1:0]    snapshot_hold;
+
+  // The configuration copy has its ends in the rst_n domain: copy_rst_n on
+  // the pclk side and rst_n on the clk side. The status clears travel in a
+  // copy of their own with both ends in the presetn domain. Each domain reads
+  // the other reset's logic only through a synchronizer, so a reset of one
+  // domain never reaches a load enable or a captured word of the other.
+
+  // hold both copies' words
+  // The held words have no reset. A presetn edge close to the pclk edge of
+  // send can leave them mixed, but launch is then cleared before it is taken.
+  clock_gate u_held_clock_gate (
+    .clk    (pclk),
+    .enable (send),
+    .scan_en(scan_en),
+    .gclk   (held_clock)
+  );
+
+  // Drop the arm in the register block's last cycles before it sees the reset.
+  always_ff @(posedge held_clock) begin
+    copy_hold <= {send_slot_table, send_win_mask, send_win_match, send_inject_write && !copy_reset, send_inject};
+    clear_hold <= {send_clear_status, send_clear_corrected, send_clear_uncorrected};
+  end
+
+  // launch both copies one pclk cycle after the words are held
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
+      launch_wait <= '0;
+    end else begin
+      launch_wait <= {launch_wait[LAUNCH_CYCLES-2:0], send};
+    end
+  end
+
+  assign copy_launch = launch_wait[0];
+
+  // pclk side of the configuration copy, in the rst_n domain
+  sync_2ff u_launch_sync (
+    .clk  (pclk),
+    .rst_n(copy_rst_n),
+    .d    (copy_launch),
+    .q    (launch_copy_side)
+  );
+
+  always_ff @(posedge pclk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
       copy_request <= 1'b0;
-    end else if (send) begin
+    end else if (launch_copy_side) begin
       copy_request <= !copy_request;
     end
   end
 
-  // The held copy has no reset, so a presetn pulse during a handshake
-  // cannot change the bits that the clk side may be capturing.
-  clock_gate u_copy_clock_gate (
-    .clk    (pclk),
-    .enable (send),
-    .scan_en(scan_en),
-    .gclk   (copy_clock)
-  );
-
-  always_ff @(posedge copy_clock) begin
-    copy_hold <= {send_slot_table, send_win_mask, send_win_match, send_inject_write, send_inject,
-                  send_clear_status, send_clear_corrected, send_clear_uncorrected};
-  end
-
   sync_2ff u_copy_ack_sync (
     .clk  (pclk),
-    .rst_n(prst_n),
+    .rst_n(copy_rst_n),
     .d    (copy_seen),
     .q    (copy_ack_pclk)
   );
 
-  assign copy_busy = copy_request != copy_ack_pclk;
+  assign copy_pending = copy_request != copy_ack_pclk;
+
+  // Bring the copy's state and its reset back into the presetn domain. The
+  // launch is counted until its request shows in copy_pending_pclk.
+  sync_2ff u_copy_pending_sync (
+    .clk  (pclk),
+    .rst_n(prst_n),
+    .d    (copy_pending),
+    .q    (copy_pending_pclk)
+  );
+
+  sync_2ff u_copy_reset_sync (
+    .clk  (pclk),
+    .rst_n(prst_n),
+    .d    (copy_rst_n),
+    .q    (copy_running_pclk)
+  );
+
+  assign copy_reset = !copy_running_pclk;
 
   // clk side of the configuration copy
   sync_2ff u_copy_request_sync (
     .clk  (clk),
-    .rst_n(status_rst_n),
+    .rst_n(rst_n),
     .d    (copy_request),
     .q    (copy_request_clk)
   );
 
-  always_ff @(posedge clk or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       copy_seen <= 1'b0;
     end else begin
       copy_seen <= copy_request_clk;
@@ -131,43 +191,73 @@ module config_sync
   end
 
   assign copy_land = copy_request_clk != copy_seen;
-  assign {copy_slot_table, copy_win_mask, copy_win_match, copy_inject_write, copy_inject,
-          clear_status, clear_corrected, clear_uncorrected} = copy_hold;
-  assign clear_valid = copy_land;
+  assign {copy_slot_table, copy_win_mask, copy_win_match, copy_inject_write, copy_inject} = copy_hold;
 
-  // Reset the copy to zero, since the ordering point ignores it until cfg_valid.
+  // Only the valid and arm bits are reset. The snapshot can then take the
+  // copy at any edge of an rst_n assertion and still get a whole one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
-      cfg_slot_table <= '0;
-      cfg_win_mask <= '0;
-      cfg_win_match <= '0;
     end else if (copy_land) begin
       cfg_valid <= 1'b1;
-      cfg_slot_table <= copy_slot_table;
-      cfg_win_mask <= copy_win_mask;
-      cfg_win_match <= copy_win_match;
     end
   end
 
-  // Take the injection target and kind from every copy, but arm only from a
-  // written command, so a later copy cannot repeat an injection.
+  always_ff @(posedge clk) begin
+    if (copy_land) begin
+      cfg_slot_table <= copy_slot_table;
+      cfg_win_mask <= copy_win_mask;
+      cfg_win_match <= copy_win_match;
+      {inject_double, inject_target} <= copy_inject[2:1];
+    end
+  end
+
+  // Arm only from a written command, so a later copy cannot repeat an injection.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_arm <= 1'b0;
-      inject_target <= 1'b0;
-      inject_double <= 1'b0;
-    end else begin
-      if (copy_land) begin
-        {inject_double, inject_target} <= copy_inject[2:1];
-      end
-      if (copy_land && copy_inject_write) begin
-        inject_arm <= copy_inject[0];
-      end else if (inject_done) begin
-        inject_arm <= 1'b0;
-      end
+    end else if (copy_land && copy_inject_write) begin
+      inject_arm <= copy_inject[0];
+    end else if (inject_done) begin
+      inject_arm <= 1'b0;
     end
   end
+
+  // status clear copy, both ends in the presetn domain
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      clear_request <= 1'b0;
+    end else if (copy_launch) begin
+      clear_request <= !clear_request;
+    end
+  end
+
+  sync_2ff u_clear_ack_sync (
+    .clk  (pclk),
+    .rst_n(prst_n),
+    .d    (clear_seen),
+    .q    (clear_ack_pclk)
+  );
+
+  sync_2ff u_clear_request_sync (
+    .clk  (clk),
+    .rst_n(status_rst_n),
+    .d    (clear_request),
+    .q    (clear_request_clk)
+  );
+
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= clear_request_clk;
+    end
+  end
+
+  assign clear_valid = clear_request_clk != clear_seen;
+  assign {clear_status, clear_corrected, clear_uncorrected} = clear_hold;
+
+  assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk;
 
   // clk side of the snapshot
   sync_2ff u_snapshot_request_sync (
@@ -194,6 +284,8 @@ module config_sync
     .gclk   (snapshot_clock)
   );
 
+  // A presetn edge can leave this word mixed, but the pclk side is reset by
+  // the same edge and asks for a new snapshot before it reads one.
   always_ff @(posedge snapshot_clock) begin
     snapshot_hold <= {cfg_valid, cfg_slot_table, cfg_win_mask, cfg_win_match,
                       inject_double, inject_target, inject_arm,

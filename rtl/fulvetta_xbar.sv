@@ -171,6 +171,8 @@ module fulvetta_xbar
   logic rst_sync_n;
   logic prst_sync_n;
   logic status_rst_n;
+  logic copy_rst_early_n;
+  logic copy_rst_n;
 
   // partition to center
   logic [PORTS-1:0]                          req_valid;
@@ -298,6 +300,7 @@ module fulvetta_xbar
   logic                                      send_clear_corrected;
   logic                                      send_clear_uncorrected;
   logic                                      copy_busy;
+  logic                                      copy_reset;
   logic                                      snapshot_valid;
   logic                                      snapshot_cfg_valid;
   logic [31:0]                               snapshot_slot_table;
@@ -323,6 +326,24 @@ module fulvetta_xbar
     .rst_n     (presetn),
     .test_mode (test_mode),
     .rst_sync_n(prst_sync_n)
+  );
+
+  // Synchronize rst_n into pclk for the configuration copy's pclk end. The
+  // second synchronizer holds that end in reset for four pclk edges after
+  // rst_n rises, so the register block has seen the reset before the copy
+  // takes a launch again.
+  reset_sync u_reset_sync_copy (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(copy_rst_early_n)
+  );
+
+  reset_sync u_reset_sync_copy_hold (
+    .clk       (pclk),
+    .rst_n     (copy_rst_early_n),
+    .test_mode (test_mode),
+    .rst_sync_n(copy_rst_n)
   );
 
   // Synchronize presetn into clk as well, so the error status held in the clk
@@ -1039,6 +1060,7 @@ module fulvetta_xbar
   config_sync u_config_sync (
     .pclk                      (pclk),
     .prst_n                    (prst_sync_n),
+    .copy_rst_n                (copy_rst_n),
     .clk                       (clk),
     .rst_n                     (rst_sync_n),
     .status_rst_n              (status_rst_n),
@@ -1053,6 +1075,7 @@ module fulvetta_xbar
     .send_clear_corrected      (send_clear_corrected),
     .send_clear_uncorrected    (send_clear_uncorrected),
     .copy_busy                 (copy_busy),
+    .copy_reset                (copy_reset),
     .snapshot_valid            (snapshot_valid),
     .snapshot_cfg_valid        (snapshot_cfg_valid),
     .snapshot_slot_table       (snapshot_slot_table),
@@ -1107,6 +1130,7 @@ module fulvetta_xbar
     .send_clear_corrected      (send_clear_corrected),
     .send_clear_uncorrected    (send_clear_uncorrected),
     .copy_busy                 (copy_busy),
+    .copy_reset                (copy_reset),
     .snapshot_valid            (snapshot_valid),
     .snapshot_cfg_valid        (snapshot_cfg_valid),
     .snapshot_slot_table       (snapshot_slot_table),

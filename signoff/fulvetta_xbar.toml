@@ -146,21 +146,22 @@ reason = "the chip's reset pin into each partition, which releases it through it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.copy_request", "u_config_sync.copy_seen", "u_config_sync.snapshot_request", "u_config_sync.snapshot_seen"]
+from = ["u_config_sync.copy_request", "u_config_sync.copy_seen", "u_config_sync.clear_request", "u_config_sync.clear_seen",
+        "u_config_sync.snapshot_request", "u_config_sync.snapshot_seen"]
 modes = ["func"]
-reason = "toggle request and acknowledge of the configuration copy and the status snapshot between pclk and clk, each through a sync_2ff"
+reason = "toggle request and acknowledge of the configuration copy, the status clear copy and the status snapshot between pclk and clk, each through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.copy_hold", "u_config_sync.snapshot_hold"]
+from = ["u_config_sync.copy_hold", "u_config_sync.clear_hold", "u_config_sync.snapshot_hold"]
 modes = ["func"]
-reason = "held configuration and status words, stable from before the request toggles until its acknowledge, and taken only on the synchronized request (copy_land) or after the synchronized acknowledge (snapshot_valid)"
+reason = "held configuration, status clear and status words, stable from before the request toggles until its acknowledge, and taken only on the synchronized request (copy_land, clear_valid) or after the synchronized acknowledge (snapshot_valid). Both ends of each handshake share one reset: rst_n for the configuration copy (through u_reset_sync_copy on pclk), presetn for the status clear copy and the snapshot. copy_hold and clear_hold are written one pclk edge before the launch, so a presetn edge that leaves them mixed also clears the launch first. rst_n resets only cfg_valid and inject_arm of the fields that snapshot_hold takes, so a snapshot at an rst_n edge holds the copy in use or an invalid one"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "the chip's reset pins, asserted asynchronously and released through u_reset_sync_clk, u_reset_sync_pclk and u_reset_sync_status"
+reason = "the chip's reset pins, asserted asynchronously and released through u_reset_sync_clk, u_reset_sync_copy, u_reset_sync_pclk and u_reset_sync_status. Logic that one pin resets reads logic that the other resets only through a sync_2ff (u_launch_sync, u_copy_pending_sync, u_copy_reset_sync and the handshakes' own), so neither pin's assertion reaches a load enable of logic that the other pin resets. A held word that a presetn edge leaves mixed is never launched, and one that snapshot_hold takes at an rst_n edge is whole or marked invalid"
 
 [[crossing]]
 scheme = "other"
