@@ -212,8 +212,11 @@ Targets
 The targets' crossbar-side interfaces must be reset by the same ``rst_n`` as the
 block, so no request or response survives a reset of the ``clk`` domain on
 either side. After ``rst_n`` is released, both sides start with zero credits and
-announce their credits again, and a target must send no credit pulse before the
-8th ``clk`` cycle after ``rst_n`` rises. A target may announce up to 64 request
+announce their credits again. Cycles after ``rst_n`` rises are counted in rising
+``clk`` edges, and the first edge after the rise is edge 1. The crossbar sends
+its 8 response credits in 8 consecutive cycles, the first at edge 4 at the
+earliest (edge 2 with ``test_mode`` high), so a target must count credit pulses
+from that edge and may send its own from edge 8. A target may announce up to 64 request
 credits and from 4 to 64 write-beat credits, and 28 request credits are enough
 never to limit the block. A target stores beats and their check bytes unchanged,
 so a poisoned line stays poisoned in memory.

@@ -189,7 +189,8 @@ Snoop-answer channel (core to crossbar)
    * - ``core<i>_srsp_wbuf``
      - in
      - 1
-     - The answer comes from the core's write-back buffer (Dirty only)
+     - Marks a Dirty answer to SnoopUnique from the write-back buffer.
+       Ignored on every other answer
    * - ``core<i>_srsp_data``
      - in
      - 72
@@ -250,7 +251,9 @@ beat with ``last`` high, data zero and a zero check byte. The flags ``shared``
 and ``dirty`` are the same on every beat of a response and are zero for a
 WriteBack. Responses of different requests can come in any order, chosen
 round-robin among the slots, but a response that has started holds ``rsp``
-until its last beat.
+until its last beat. A response with Dirty data can have gaps, because that
+data shares the lane of the read's target with the target's returns, the
+read's own beats included.
 
 Target ports
 ------------
@@ -352,8 +355,11 @@ A target can announce up to 64 request credits and from 4 to 64 write-beat
 credits, since a write line is sent only with four credits in hand. The
 crossbar's counters leave reset through its reset synchronizer, so a target
 must send no credit pulse before the 8th ``clk`` cycle after ``rst_n`` rises.
-The crossbar announces its response credits within those 8 cycles. ``rst_n``
-must stay low for at least 2 ``clk`` cycles.
+Cycles after ``rst_n`` rises are counted in rising ``clk`` edges, and the first
+edge after the rise is edge 1. The crossbar sends its 8 response credits in 8
+consecutive cycles, the first at edge 4 at the earliest (edge 2 with
+``test_mode`` high), so a target must count credit pulses from that edge and
+may send its own from edge 8. ``rst_n`` must stay low for at least 2 ``clk`` cycles.
 The crossbar cannot see requests that a target held before the reset, so the
 target's crossbar-side interface must be reset by the same ``rst_n`` (see the
 integration notes).
@@ -447,7 +453,7 @@ A core answers a snoop as follows.
      - Miss
      - Miss
    * - In the write-back buffer
-     - Dirty with data, entry unchanged
+     - Dirty with data (``wbuf`` ignored), entry unchanged
      - Dirty with data and ``wbuf``, entry answers Miss from then on
 
 The requester's response is built from the three answers.
@@ -551,7 +557,8 @@ Order and outcome where requests meet
 * Requests for different lines are not ordered against each other. Responses
   to one core may come in any order.
 * Requests that reach the ordering point in the same cycle are taken in the
-  order of the slot table, starting from its pointer.
+  order of the slot table, starting from its pointer, which is at slot 0
+  after ``rst_n``.
 * WriteBacks to one target are written in grant order.
 * Snoops to one core are sent in grant order. Up to 8 snoops (the depth of the
   snoop queue) can be in flight to one core.
@@ -606,7 +613,8 @@ store beats unchanged, so a poisoned beat written back to memory stays poisoned.
 A tag-table entry holds 56 bits with an 8-bit code built the same way from the
 first 56 columns. A double error in an entry drops that return's beats, records
 the tag in ``TAG_ERROR`` and sets the fatal status. The requester then gets no
-response, and software must reset the ``clk`` domain.
+response, unless a Dirty answer supplies the line. In either case the read's
+slot and its line stay busy until software resets the ``clk`` domain.
 
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -675,7 +683,9 @@ which are then copied to the ``clk`` domain. Traffic continues throughout. The
 error status, counters and error records are cleared in both domains, and
 ``IRQ_ENABLE`` returns to its reset value. In the ``clk`` domain they leave
 reset through their own two-stage synchronizer, so error events of the first 2
-``clk`` cycles after ``presetn`` rises are not counted. With ``test_mode``
+``clk`` cycles after ``presetn`` rises are not counted. The port agents' event
+queues are in the ``rst_n`` domain, so events still queued when the error
+status leaves reset are counted as they leave the queue. With ``test_mode``
 high the synchronizer is passed and counting starts 2 cycles earlier. A
 configuration write whose copy is still pending in the register block when
 ``presetn`` falls (``CONFIG_STATUS`` bit 1 high) can be lost, and the registers
@@ -685,7 +695,8 @@ block lands whole and is read back.
 Registers
 ---------
 
-Offsets are byte addresses on ``apb_paddr``. Every register is 32 bits. Every
+Offsets are byte addresses on ``apb_paddr``. Every register is 32 bits. Bits
+that the table does not name read as zero, and writes to them are ignored. Every
 access completes without wait states, in the first cycle of its access phase,
 except in the reload after ``presetn``. ``apb_pready``, ``apb_prdata`` and
 ``apb_pslverr`` come from flops, so no input reaches them in the same cycle.
@@ -774,7 +785,8 @@ error.
      - Bit 0 arms injection for the next grant to the target in bit 1. Bit 2
        flips two bits of that entry (bits 0 and 1) instead of one (bit 0). Bit
        0 clears itself when the entry has been written. One write arms one
-       injection
+       injection. A write before the armed injection is applied replaces it,
+       so bit 0 clear cancels it
 
 Status, counters and error records are updated in the ``clk`` domain and copied
 to the register block within 16 ``pclk`` cycles. A write to ``ERR_STATUS``,

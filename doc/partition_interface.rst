@@ -226,8 +226,9 @@ Agent rules
   dropped. The outbound lane is given per line, round-robin among Dirty data
   and the two WriteBack slots, and a line or Dirty answer is sent whole before
   the next. Dirty data streams from the ``srsp`` input register, so gaps
-  appear between its beats when the core sends slowly. Miss and Shared answers
-  never wait for the lane.
+  appear between its beats when the core sends slowly. A Miss or Shared answer
+  never waits for a WriteBack line, only for the core's previous Dirty answer
+  to send its last beat.
 * A read's response starts only when all three answers are in. If one is
   Dirty, the four Dirty beats form the response and the target's beats are
   dropped. Otherwise the target's four beats form it.

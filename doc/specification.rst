@@ -95,7 +95,8 @@ among all slots, and a response that has started holds it until its fourth
 beat. Dirty answer data streams from the ``srsp`` input register without a line
 buffer. The outbound lane is held from the answer's first beat to its fourth,
 so gaps appear on the lane when the core sends slowly. A Miss or Shared answer
-never waits for the lane.
+never waits for a WriteBack line, only for the core's previous Dirty answer to
+send its last beat.
 
 A beat that a checker finds uncorrectable is forwarded with a poisoned check
 byte, which is the correct check byte of its data XOR ``8'hFF`` (``POISON`` in
