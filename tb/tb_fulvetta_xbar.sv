@@ -329,6 +329,18 @@ module tb_fulvetta_xbar;
     forever #20.0 pclk = ~pclk;
   end
 
+  // pclk edges, for bounds on register polls
+  longint pclk_cycle = 0;
+
+  always @(posedge pclk)
+    pclk_cycle <= pclk_cycle + 1;
+
+  // Time of the last rising clk edge, to place pclk edges against clk
+  realtime last_clk_rise = 0;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle > cycle_limit)
@@ -744,7 +756,18 @@ module tb_fulvetta_xbar;
     note($sformatf("memory matches the golden copy on %0d written lines", lines));
   endtask
 
+  // A section that recovers from a failed check records it here and goes on,
+  // so that the later sections and checks still run. The run then fails at
+  // its end with every recorded check.
+  string late_failures [$];
+
+  function automatic void fail_at_end(string reason);
+    note({"check failed, recorded for the end of the run: ", reason});
+    late_failures.push_back(reason);
+  endfunction
+
   task automatic finish_run();
+    string reasons;
     check_memory();
     for (int c = 0; c < 4; c++)
       note($sformatf("core %0d: %0d responses, %0d beats, %0d snoops, %0d poisoned beats", c,
@@ -759,6 +782,12 @@ module tb_fulvetta_xbar;
                    snoops_checked, snoop_sets_checked, owner_checks));
     note($sformatf("%0d target writes from a live WriteBack with the latest data, %0d rst_n releases checked closed",
                    target_writes_checked, releases_checked));
+    if (late_failures.size() > 0) begin
+      reasons = late_failures[0];
+      for (int k = 1; k < late_failures.size(); k++)
+        reasons = {reasons, "; ", late_failures[k]};
+      fail(reasons);
+    end
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
@@ -1719,6 +1748,7 @@ module tb_fulvetta_xbar;
       for (int c = 0; c < 4; c++)
         note($sformatf("core %0d lost %0d requests to the reset so far", c, lost_requests[c]));
     end
+    drop_armed_injection();
     keep_errors_over_reset();
     single_credit_after_reset();
     test_mode_release();
@@ -1849,6 +1879,146 @@ module tb_fulvetta_xbar;
       fail("reset_clk: the reads did not all reach their targets on one request credit each");
     compare_error_records(saved_records, "reset_clk after a second rst_n");
     note("the error records are still unchanged after the second rst_n");
+  endtask
+
+  // An injection armed in ERR_INJECT and not yet applied is dropped by rst_n
+  // alone, and bit 0 reads 0 once the next status copy has arrived. The arm's
+  // write completes at the pclk edge P0, with no traffic to its target, and
+  // rst_n falls at a delay swept over one pclk cycle after P0 and once 2 pclk
+  // cycles after it. The window in use sends byte addresses 0x4xxx_xxxx to
+  // target 1 and every other line to target 0.
+  task automatic drop_armed_injection();
+    int delays [9] = '{0, 3, 8, 13, 18, 23, 30, 38, 80};
+    longint bases [2] = '{TARGET0_LINES + 64'h3400, 64'h200_3400};
+    logic [31:0] data;
+    string problems;
+    string failed_delays [2];
+    int failures;
+    note("reset_clk: an injection armed in ERR_INJECT and not yet applied is dropped by rst_n alone");
+    stop_traffic();
+    wait_idle("armed injection set-up");
+    wait_config("armed injection set-up");
+    expect_status(32'h8, 32'h0, "reset_clk before the armed injections");
+    apb_read(REG_TAG_ERROR, data);
+    if (data[16])
+      fail($sformatf("reset_clk: TAG_ERROR reads 0x%05h before the armed injections", data));
+    apb_read(REG_ERR_INJECT, data);
+    if (data[0])
+      fail($sformatf("reset_clk: ERR_INJECT reads 0x%0h before the armed injections", data));
+    failures = 0;
+    failed_delays = '{"", ""};
+    for (int target = 0; target < 2; target++) begin
+      for (int k = 0; k < $size(delays); k++) begin
+        armed_injection_phase(target, delays[k], bases[target] + longint'(k), problems);
+        if (problems != "") begin
+          failures++;
+          failed_delays[target] = {failed_delays[target], failed_delays[target] == "" ? "" : ", ",
+                                   $sformatf("%0d", delays[k])};
+          armed_injection_recover(target, bases[target] + 64'h40 + longint'(k));
+        end
+      end
+    end
+    note($sformatf("armed injection over rst_n: %0d of %0d phases failed", failures, 2 * $size(delays)));
+    if (failures > 0) begin
+      problems = "";
+      for (int target = 0; target < 2; target++)
+        if (failed_delays[target] != "")
+          problems = {problems, problems == "" ? "" : " and ",
+                      $sformatf("target %0d at %s ns after P0", target, failed_delays[target])};
+      fail_at_end({"reset_clk: rst_n did not drop the armed injection of ", problems});
+    end
+  endtask
+
+  // One phase: with the configuration in effect and the system idle, arm an
+  // injection of two flipped bits for a target, pull rst_n low for 3 clk
+  // cycles at a delay after P0, and check that the arm is gone.
+  // ERR_INJECT bit 0 is polled for 40 pclk cycles once CONFIG_STATUS shows
+  // the copy, and core 0's read of a fresh line of the target must be
+  // answered within 300 cycles, with no uncorrectable tag entry recorded.
+  // The core model checks the read's data. Problems holds what failed, and is
+  // empty when the phase passes.
+  task automatic armed_injection_phase(int target, int delay, longint line, output string problems);
+    string what;
+    logic [31:0] data;
+    logic [31:0] tag_before;
+    longint start;
+    longint answer_cycles;
+    realtime p0;
+    realtime p0_offset;
+    what = $sformatf("target %0d, rst_n %0d ns after P0", target, delay);
+    problems = "";
+    wait_config(what);
+    apb_read(REG_TAG_ERROR, tag_before);
+
+    // apb_write returns at the edge at which the access phase completes
+    apb_write(REG_ERR_INJECT, target == 0 ? 32'h5 : 32'h7);
+    p0 = $realtime;
+    p0_offset = p0 - last_clk_rise;
+    if (delay > 0)
+      #(real'(delay));
+    rst_n = 0;
+    #(3.0 * period_ns);
+    rst_n = 1;
+    note($sformatf("%s: P0 at %0.2f ns, %0.2f ns after a clk rise; rst_n low from %0.2f to %0.2f ns", what, p0,
+                   p0_offset, p0 + real'(delay), $realtime));
+    wait_config(what);
+
+    start = pclk_cycle;
+    apb_read(REG_ERR_INJECT, data);
+    while (data[0] && pclk_cycle - start < 40)
+      apb_read(REG_ERR_INJECT, data);
+    if (data[0])
+      problems = $sformatf("ERR_INJECT reads 0x%0h %0d pclk cycles after CONFIG_STATUS showed the copy", data,
+                           pclk_cycle - start);
+
+    start = cycle;
+    push_command(0, CMD_READ_SHARED, line);
+    while (!core_idle(0) && cycle - start < 300)
+      @(posedge clk);
+    answer_cycles = cycle - start;
+    if (!core_idle(0))
+      problems = {problems, problems == "" ? "" : ", ",
+                  $sformatf("core 0 ReadShared %s got no response in 300 cycles", line_text(line))};
+
+    wait_status_copy();
+    apb_read(REG_ERR_STATUS, data);
+    if (data[3])
+      problems = {problems, problems == "" ? "" : ", ", $sformatf("ERR_STATUS reads 0x%0h", data)};
+    apb_read(REG_TAG_ERROR, data);
+    if (data != tag_before)
+      problems = {problems, problems == "" ? "" : ", ",
+                  $sformatf("TAG_ERROR reads 0x%05h, 0x%05h before the arm", data, tag_before)};
+    if (problems == "")
+      note($sformatf("%s: ERR_INJECT bit 0 cleared, the read answered in %0d cycles, no tag error", what,
+                     answer_cycles));
+    else
+      note($sformatf("%s: failed: %s", what, problems));
+  endtask
+
+  // After a failed phase, reset the clk domain again to drop the lost read,
+  // disarm ERR_INJECT if it still reads armed, and clear the tag status. A
+  // probe read from core 1 must then be answered, or the sweep stops.
+  task automatic armed_injection_recover(int target, longint probe);
+    logic [31:0] data;
+    longint start;
+    pulse_clk_reset(4);
+    wait_config("recovery from a failed phase");
+    apb_read(REG_ERR_INJECT, data);
+    if (data[0]) begin
+      apb_write(REG_ERR_INJECT, 32'h0);
+      wait_config("ERR_INJECT cleared");
+    end
+    apb_write(REG_ERR_STATUS, 32'h8);
+    start = cycle;
+    push_command(1, CMD_READ_SHARED, probe);
+    while (!core_idle(1) && cycle - start < 300)
+      @(posedge clk);
+    if (!core_idle(1))
+      fail($sformatf("reset_clk: core 1 ReadShared %s to target %0d got no response after a further rst_n",
+                     line_text(probe), target));
+    wait_status_copy();
+    expect_status(32'h8, 32'h0, "reset_clk after the recovery from a failed phase");
+    note($sformatf("recovered: core 1 read %s from target %0d with a clean tag entry", line_text(probe), target));
   endtask
 
   // ---------------------------------------------------------------------
