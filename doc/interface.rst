@@ -668,9 +668,9 @@ values, and the error status, counters and records, which ``presetn`` alone
 resets, keep what they had recorded. An injection armed in ``ERR_INJECT`` and
 not yet applied is dropped, and bit 0 reads as zero once the next status copy
 has arrived. This holds for every ``ERR_INJECT`` write that completes before
-``rst_n`` rises, and a write in the first 8 ``pclk`` cycles after the rise can
-be dropped too, so arm an injection only after ``CONFIG_STATUS`` bit 0 is 1
-again.
+``rst_n`` rises, and a write that completes at one of the first 8 rising
+``pclk`` edges after the rise can be dropped too, so arm an injection only
+after ``CONFIG_STATUS`` bit 0 is 1 again.
 
 ``presetn`` alone clears the ``pclk`` domain's control state. While it is
 asserted, ``apb_pready`` is low. After release, the register block waits for a
@@ -741,7 +741,8 @@ error.
      - RO
      - 0
      - Bit 0: the ``clk`` domain holds the current configuration. Bit 1: a
-       copy is in flight
+       write has not yet reached the ``clk`` domain, from the write's
+       completion until its copy has landed, or ``rst_n`` holds the copy
    * - 0x20
      - ``ERR_STATUS``
      - W1C
@@ -791,8 +792,10 @@ error.
 Status, counters and error records are updated in the ``clk`` domain and copied
 to the register block within 16 ``pclk`` cycles. A write to ``ERR_STATUS``,
 ``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
-once, and takes effect in the ``clk`` domain through the next configuration
-copy. Only ``presetn`` clears ``DATA_ERROR`` and ``TAG_ERROR``. A configuration
+once, and takes effect in the ``clk`` domain through a status clear copy,
+which ``rst_n`` alone does not affect. That copy lands at most 13 ``pclk``
+cycles after the write, and it also clears what the ``clk`` domain recorded in
+that time. Only ``presetn`` clears ``DATA_ERROR`` and ``TAG_ERROR``. A configuration
 register written over APB takes effect at the ordering point within 16 ``pclk``
 cycles of the write's completion. ``CONFIG_STATUS`` tells when it has.
 

@@ -601,7 +601,7 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
-two-stage synchronizers. The top has five of them.
+two-stage synchronizers. The top has six of them.
 
 .. list-table::
    :header-rows: 1
@@ -615,10 +615,11 @@ two-stage synchronizers. The top has five of them.
      - ``clk``
      - The top's ``clk`` logic, including the ``clk`` end of the
        configuration copy
-   * - ``u_reset_sync_copy``, then ``u_reset_sync_copy_hold``
+   * - ``u_reset_sync_copy``, ``u_reset_sync_copy_hold`` and
+       ``u_reset_sync_copy_release`` in series
      - ``rst_n``
      - ``pclk``
-     - The ``pclk`` end of the configuration copy, held in reset for four
+     - The ``pclk`` end of the configuration copy, held in reset for six
        ``pclk`` edges after ``rst_n`` rises
    * - ``u_reset_sync_pclk``
      - ``presetn``
@@ -654,9 +655,10 @@ what each reset does inside the block.
        its arm is cleared, so nothing is granted until a new copy arrives
      - Keeps its registers and error status. APB accesses complete. A
        configuration copy that is pending or in flight is dropped, with its
-       arm. The next status snapshot shows the invalid copy, and the register
-       block then sends its configuration. ``CONFIG_STATUS`` bit 0 is low
-       until the copy has arrived
+       arm. When the register block sees the reset, it clears
+       ``CONFIG_STATUS`` bit 0 and sends its configuration as soon as the
+       copy's ``pclk`` end leaves reset. Bit 0 is low until the copy has
+       arrived
    * - ``presetn`` alone
      - Keeps running on its copy. A configuration copy in flight lands whole.
        The error status, counters and records are cleared, and status clears
@@ -668,7 +670,9 @@ what each reset does inside the block.
    * - Both
      - Cleared
      - The ``clk`` copy is invalid, so the configuration registers keep their
-       reset values and are copied to the ``clk`` side
+       reset values and are copied to the ``clk`` side. If ``rst_n`` falls
+       only after the first snapshot after ``presetn``, the registers keep the
+       configuration read back and copy that instead
 
 The read-back after ``presetn`` keeps the address window in use. If the
 ``pclk`` side sent its reset values instead, a line that software had mapped to
@@ -702,15 +706,48 @@ clears both ends together and never delivers part of a word.
      - ``presetn``
      - The ``clk`` copy of the configuration and the error status
 
-Logic of one reset domain reads the other's only through a ``sync_2ff``, so
-the asynchronous assertion of one reset reaches no load enable and no held
-word of the other. The register block sends both copies in one ``pclk`` cycle.
-The held words are written at that edge and the launch follows one edge later,
-so a ``presetn`` edge that leaves the held words mixed also clears the launch
-before it is taken. The launch reaches the configuration copy's ``pclk`` end
-through ``u_launch_sync``. The copy's state returns to the register block
-through ``u_copy_pending_sync``, and the register block counts the copy busy
-for the 5 ``pclk`` cycles from its send until the request shows there.
+In these handshakes, logic of one reset domain reads the other's only through a
+``sync_2ff``, so the asynchronous assertion of one reset reaches no load enable
+of the other.
+The one exception is the snapshot, which takes the valid and arm bits of the
+``clk`` copy straight from the ``rst_n`` domain. Each is one bit, and it has
+settled long before the ``pclk`` side reads it after two acknowledge stages.
+
+The register block sends both copies in one ``pclk`` cycle. ``send`` is the AND
+of two flops that ``presetn`` clears, the pending flag and ``copy_ready``, so
+the assertion of ``presetn`` can close the held words' clock gate but never
+open it. The stages of a configuration copy, counted in ``pclk`` edges from
+the send at edge S, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Reset domain
+   * - S
+     - The held words are written, and the launch flop is set for one cycle
+     - ``presetn``
+   * - S+1, S+2
+     - ``u_launch_sync`` takes the launch into the copy's ``pclk`` end
+     - ``rst_n``
+   * - S+3
+     - ``copy_request`` toggles
+     - ``rst_n``
+   * - S+4, S+5
+     - ``u_copy_pending_sync`` brings the pending copy back to the register
+       block
+     - ``presetn``
+
+The register block counts the copy busy for the 5 cycles from S to S+5, and
+from then on reads it from ``u_copy_pending_sync``. The status clear copy
+toggles its request at S+1. A ``presetn`` edge that leaves the held words
+mixed at S also clears the launch before S+1, so nothing is launched. The
+``clk`` end lands the copy within 50 ns of S+3. Its acknowledge reaches the
+``pclk`` end by S+6 and ``u_copy_pending_sync`` by S+8, and ``copy_ready``
+rises after S+9 at the latest. A configuration write that waits for a previous
+copy is therefore sent at most 10 edges after that copy's send and lands at
+most 14.25 ``pclk`` cycles after its completion.
 
 The ``clk`` copy resets only its valid bit and its arm. Its fields keep their
 values through ``rst_n`` and are ignored until a new copy lands. A snapshot
@@ -719,11 +756,14 @@ use before the reset or an invalid copy, and the register block loads only a
 valid one.
 
 ``rst_n`` drops every injection armed before the register block has seen it.
-The register block sees the reset through ``u_copy_reset_sync``, and from then
-on it drops any arm that it still holds or that is written until that
-synchronizer releases. An arm sent in the 2 or 3 cycles before the register
-block sees the reset is launched into a ``pclk`` end that is still in reset,
-because ``u_reset_sync_copy_hold`` holds that end for four ``pclk`` edges after
+The register block sees the reset through ``u_copy_reset_sync``, whose input is
+the reset of the copy's ``pclk`` end. From then on it holds every send, and it
+drops any arm that it still holds or that is written until that synchronizer
+releases. Its output rises after the second or third ``pclk`` edge after
+``rst_n`` falls. An arm sent up to that third edge reaches ``u_launch_sync`` at
+the fourth edge at the latest, while the copy's ``pclk`` end is still in reset,
+because the end leaves reset only after the sixth edge after ``rst_n`` rises. The register block then sends its configuration
+without an arm, and the copy lands at most 14.25 ``pclk`` cycles after
 ``rst_n`` rises.
 
 Status snapshots are pulled by the ``pclk`` side, which asks for the next one
@@ -732,7 +772,8 @@ toward ``clk`` was pending or in flight from its request to its arrival, so it
 always shows the effect of every finished copy. A write to ``ERR_STATUS``,
 ``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
 once, and the ``clk`` side clears its own copy when the next status clear copy
-lands. The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an
+lands. ``rst_n`` alone does not affect that copy. A clear clears every event
+that reaches the ``clk`` side before it lands, including one after the write. The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an
 APB write of ``ERR_INJECT`` arms an injection. Its target and kind travel in
 every copy. The error records keep the lowest port or target when several fail
 in one cycle, and the counters add every event of a cycle.

@@ -28,6 +28,7 @@ module apb_regs
   output logic              send_clear_corrected,
   output logic              send_clear_uncorrected,
   input  logic              copy_busy,
+  input  logic              copy_ready,
   input  logic              copy_reset,
 
   // snapshot from the clk domain
@@ -144,9 +145,11 @@ module apb_regs
   assign snapshot_apply = snapshot_valid && snapshot_current;
 
   // start a copy when the last one has landed
-  assign send = send_pending && !copy_busy;
+  // After rst_n, send the configuration as soon as the copy's pclk end
+  // leaves reset, rather than wait for a snapshot to show it invalid.
+  assign send = send_pending && copy_ready;
   assign send_pending_next = copy_write || (send_pending && !send)
-                             || (snapshot_apply && !snapshot_cfg_valid);
+                             || (snapshot_apply && !snapshot_cfg_valid) || (copy_reset && !reloading);
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -226,7 +229,7 @@ module apb_regs
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       cfg_held <= 1'b0;
-    end else if (config_write) begin
+    end else if (config_write || copy_reset) begin
       cfg_held <= 1'b0;
     end else if (snapshot_apply) begin
       cfg_held <= snapshot_cfg_valid;

@@ -22,6 +22,7 @@ module config_sync
   input  logic              send_clear_corrected,
   input  logic              send_clear_uncorrected,
   output logic              copy_busy,
+  output logic              copy_ready,
   output logic              copy_reset,
 
   // snapshot to the register block
@@ -81,7 +82,6 @@ module config_sync
   logic [LINE_W-1:0]        copy_win_match;
   logic                     copy_inject_write;
   logic [2:0]               copy_inject;
-  logic                     copy_running_pclk;
 
   logic                     clear_request;
   logic                     clear_ack_pclk;
@@ -98,15 +98,15 @@ module config_sync
   logic                     snapshot_clock;
   logic [SNAPSHOT_W-1:0]    snapshot_hold;
 
-  // The configuration copy has its ends in the rst_n domain: copy_rst_n on
-  // the pclk side and rst_n on the clk side. The status clears travel in a
-  // copy of their own with both ends in the presetn domain. Each domain reads
-  // the other reset's logic only through a synchronizer, so a reset of one
-  // domain never reaches a load enable or a captured word of the other.
+  // The configuration copy has both ends in the rst_n domain (copy_rst_n on
+  // pclk, rst_n on clk). The status clear copy and the snapshot have both ends
+  // in the presetn domain. The two domains meet only through sync_2ff and the
+  // held words.
 
   // hold both copies' words
-  // The held words have no reset. A presetn edge close to the pclk edge of
-  // send can leave them mixed, but launch is then cleared before it is taken.
+  // The held words have no reset. send comes from two flops that presetn
+  // clears, so a presetn edge can mix them only at a send, and it then clears
+  // the launch before the copy's pclk end takes it.
   clock_gate u_held_clock_gate (
     .clk    (pclk),
     .enable (send),
@@ -168,11 +168,9 @@ module config_sync
   sync_2ff u_copy_reset_sync (
     .clk  (pclk),
     .rst_n(prst_n),
-    .d    (copy_rst_n),
-    .q    (copy_running_pclk)
+    .d    (!copy_rst_n),
+    .q    (copy_reset)
   );
-
-  assign copy_reset = !copy_running_pclk;
 
   // clk side of the configuration copy
   sync_2ff u_copy_request_sync (
@@ -257,7 +255,17 @@ module config_sync
   assign clear_valid = clear_request_clk != clear_seen;
   assign {clear_status, clear_corrected, clear_uncorrected} = clear_hold;
 
-  assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk;
+  assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk || copy_reset;
+
+  // Give send from flops that presetn clears, so its assertion can only
+  // close the held words' clock gate and never opens it.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      copy_ready <= 1'b0;
+    end else begin
+      copy_ready <= !send && !copy_busy;
+    end
+  end
 
   // clk side of the snapshot
   sync_2ff u_snapshot_request_sync (

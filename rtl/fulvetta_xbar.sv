@@ -171,7 +171,8 @@ module fulvetta_xbar
   logic rst_sync_n;
   logic prst_sync_n;
   logic status_rst_n;
-  logic copy_rst_early_n;
+  logic copy_rst_first_n;
+  logic copy_rst_second_n;
   logic copy_rst_n;
 
   // partition to center
@@ -300,6 +301,7 @@ module fulvetta_xbar
   logic                                      send_clear_corrected;
   logic                                      send_clear_uncorrected;
   logic                                      copy_busy;
+  logic                                      copy_ready;
   logic                                      copy_reset;
   logic                                      snapshot_valid;
   logic                                      snapshot_cfg_valid;
@@ -328,20 +330,27 @@ module fulvetta_xbar
     .rst_sync_n(prst_sync_n)
   );
 
-  // Synchronize rst_n into pclk for the configuration copy's pclk end. The
-  // second synchronizer holds that end in reset for four pclk edges after
-  // rst_n rises, so the register block has seen the reset before the copy
-  // takes a launch again.
+  // Synchronize rst_n into pclk for the configuration copy's pclk end. Two
+  // more synchronizers hold that end in reset for six pclk edges after rst_n
+  // rises, so the register block has seen the reset through its own
+  // synchronizer before the copy takes a launch again.
   reset_sync u_reset_sync_copy (
     .clk       (pclk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_sync_n(copy_rst_early_n)
+    .rst_sync_n(copy_rst_first_n)
   );
 
   reset_sync u_reset_sync_copy_hold (
     .clk       (pclk),
-    .rst_n     (copy_rst_early_n),
+    .rst_n     (copy_rst_first_n),
+    .test_mode (test_mode),
+    .rst_sync_n(copy_rst_second_n)
+  );
+
+  reset_sync u_reset_sync_copy_release (
+    .clk       (pclk),
+    .rst_n     (copy_rst_second_n),
     .test_mode (test_mode),
     .rst_sync_n(copy_rst_n)
   );
@@ -1075,6 +1084,7 @@ module fulvetta_xbar
     .send_clear_corrected      (send_clear_corrected),
     .send_clear_uncorrected    (send_clear_uncorrected),
     .copy_busy                 (copy_busy),
+    .copy_ready                (copy_ready),
     .copy_reset                (copy_reset),
     .snapshot_valid            (snapshot_valid),
     .snapshot_cfg_valid        (snapshot_cfg_valid),
@@ -1130,6 +1140,7 @@ module fulvetta_xbar
     .send_clear_corrected      (send_clear_corrected),
     .send_clear_uncorrected    (send_clear_uncorrected),
     .copy_busy                 (copy_busy),
+    .copy_ready                (copy_ready),
     .copy_reset                (copy_reset),
     .snapshot_valid            (snapshot_valid),
     .snapshot_cfg_valid        (snapshot_cfg_valid),

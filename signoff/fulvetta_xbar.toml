@@ -155,13 +155,13 @@ reason = "toggle request and acknowledge of the configuration copy, the status c
 scheme = "qualified"
 from = ["u_config_sync.copy_hold", "u_config_sync.clear_hold", "u_config_sync.snapshot_hold"]
 modes = ["func"]
-reason = "held configuration, status clear and status words, stable from before the request toggles until its acknowledge, and taken only on the synchronized request (copy_land, clear_valid) or after the synchronized acknowledge (snapshot_valid). Both ends of each handshake share one reset: rst_n for the configuration copy (through u_reset_sync_copy on pclk), presetn for the status clear copy and the snapshot. copy_hold and clear_hold are written one pclk edge before the launch, so a presetn edge that leaves them mixed also clears the launch first. rst_n resets only cfg_valid and inject_arm of the fields that snapshot_hold takes, so a snapshot at an rst_n edge holds the copy in use or an invalid one"
+reason = "held configuration, status clear and status words, stable from before the request toggles until its acknowledge, and taken only on the synchronized request (copy_land, clear_valid) or after the synchronized acknowledge (snapshot_valid). Both ends of each handshake share one reset: rst_n for the configuration copy (through u_reset_sync_copy on pclk), presetn for the status clear copy and the snapshot. copy_hold and clear_hold are written one pclk edge before the launch, and their clock gate's enable is the AND of two flops that presetn clears, so a presetn edge can leave them mixed only at a send, whose launch it clears first. rst_n resets only cfg_valid and inject_arm of the fields that snapshot_hold takes, so a snapshot at an rst_n edge holds the copy in use or an invalid one; those two bits settle long before the pclk side reads them after two acknowledge stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "the chip's reset pins, asserted asynchronously and released through u_reset_sync_clk, u_reset_sync_copy, u_reset_sync_pclk and u_reset_sync_status. Logic that one pin resets reads logic that the other resets only through a sync_2ff (u_launch_sync, u_copy_pending_sync, u_copy_reset_sync and the handshakes' own), so neither pin's assertion reaches a load enable of logic that the other pin resets. A held word that a presetn edge leaves mixed is never launched, and one that snapshot_hold takes at an rst_n edge is whole or marked invalid"
+reason = "the chip's reset pins, asserted asynchronously and released through u_reset_sync_clk, u_reset_sync_copy (followed by u_reset_sync_copy_hold and u_reset_sync_copy_release), u_reset_sync_pclk and u_reset_sync_status. In the three handshakes of u_config_sync, logic that one pin resets reads logic that the other resets only through a sync_2ff (u_launch_sync, u_copy_pending_sync, u_copy_reset_sync and the handshakes' own) or as held data, so neither pin's assertion reaches a load enable there of logic that the other pin resets. A held word that a presetn edge leaves mixed is never launched, and one that snapshot_hold takes at an rst_n edge is whole or marked invalid"
 
 [[crossing]]
 scheme = "other"
