@@ -7,7 +7,8 @@ step by step. Only faults that could be shown with a case are listed. Items R1
 to R13 are the findings of that review, and S1 to S5 came from a second reading
 of the plan against the requirements. The plan and the specification were fixed
 for each item. Every later change to the architecture gets the same review, and
-its items are added here (C1 to C12). An item stays open until the test or run
+its items are added here (C1 to C12, K1 to K4, and D1 to D11 for the
+configuration copy repair). An item stays open until the test or run
 that covers it has passed on the design. "Passed" means that the named bench
 runs passed under ``signoff run --only lock,design,bench`` on RTL commit
 b80745f, that the named models passed ``make model``, and for R10 that the top
@@ -90,7 +91,9 @@ no error and no overflow.
        handshake let the ``clk`` side capture mixed bits.
      - High
      - The ``clk`` side requests a full copy and grants nothing until it
-       arrives. The held-data register is not reset by ``presetn``.
+       arrives. The held-data register has no reset, and both ends of the
+       configuration copy are in the ``rst_n`` domain, so ``presetn`` reaches
+       the copy only through ``u_launch_sync`` (D2).
      - ``test=reset_clk``, ``test=reset_apb``
      - Passed
    * - R9
@@ -374,13 +377,15 @@ synchronizers.
        mixed bits, such as a spurious ``ERR_STATUS`` bit or a window that was
        never programmed.
      - Low
-     - Do not reset the ``clk``-side held data with ``rst_n``, as for the
-       ``pclk`` side and ``presetn``, and carry the copy's valid bit inside it.
-     - ``test=reset_clk`` at each phase of the status copy, clock-domain
-       crossing check. The crossings check of the routed top passes with the
-       handshakes listed as synchronizers and the held words as qualified
-       data (run ``fulvetta_xbar_signoff``, ``--only structure,crossings``)
-     - Passed
+     - Reset only the valid and arm bits of the ``clk`` copy and carry the
+       valid bit in the snapshot, so a snapshot taken at an ``rst_n`` edge
+       holds the copy in use or an invalid one (D3). Taking the reset off the
+       snapshot's held word alone had moved the capture of the cleared word
+       one stage earlier.
+     - ``test=reset_clk`` at each phase of the status copy, and the
+       crossings check of the top's sign-off with the handshakes listed as
+       synchronizers and the held words as qualified data
+     - Open: the crossings check has not run on the repaired design
    * - C12
      - The partition's crossbar-side budgets add only the 100 ps tap spread to
        the wire and register delays. A top register that drives ``xbar_snp``
@@ -553,3 +558,153 @@ on every top register on a port path (K1).
        each corner (+0.060 ns at ff), and the integration notes now give
        the reference arrival of both clocks from that run
      - Passed
+
+Review of the configuration copy repair
+---------------------------------------
+
+The RTL was changed after freeze to repair the configuration copy, and the
+changed plan (the reset tables, the crossings of the configuration copy, the
+status clear copy and the snapshot, and the port document's reset rules) was
+reviewed from the requirements and that plan alone, by working cases edge by
+edge with both resets asserted at any phase. D1 to D3 are the faults that led
+to the change, and D4 to D11 came from the review of the changed plan. "Passed"
+means that the named bench runs passed under ``signoff run --only
+design,bench`` on RTL commit 6109307.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - ``ERR_INJECT`` is written with 0x5, and ``rst_n`` falls 0 to about
+       13 ns after the write completes. The copy's ``clk`` end was reset by
+       ``presetn``, so the pending copy landed after the release and armed
+       the injection again. The next read of target 0 lost its tag entry and
+       was never answered.
+     - High
+     - Both ends of the configuration copy are in the ``rst_n`` domain
+       (``u_reset_sync_copy`` on ``pclk``), and the register block drops an
+       arm that it holds while it sees the reset.
+     - ``test=reset_clk``: 18 phases from 0 to 80 ns after the write, both
+       targets. On the RTL before the repair 6 phases failed (0, 3 and 8 ns)
+     - Passed
+   * - D2
+     - ``presetn`` falls in the ``clk`` cycle in which a copy lands. It
+       cleared the handshake flops that give ``copy_land``, the load enable
+       of about 90 ``rst_n``-domain flops, so some took the new copy and some
+       kept the old. A second case pulsed ``copy_land`` and armed an applied
+       injection again.
+     - High
+     - ``presetn`` reaches the copy only through ``u_launch_sync``. The held
+       words are written one edge before the launch, so a ``presetn`` edge
+       that mixes them clears the launch first.
+     - Crossings check of the top's sign-off, with reasons that give this
+       structure. Zero-delay simulation cannot show the case
+     - Open: the top has not been signed off on the repaired design
+   * - D3
+     - ``rst_n`` falls 80 to 170 ns after ``presetn`` rises, at the edge
+       where the first snapshot is taken. The snapshot could hold
+       ``cfg_valid`` 1 with window bits already cleared, and the register
+       block loaded and later sent that mix.
+     - High
+     - The ``clk`` copy resets only its valid and arm bits (C11).
+     - As D2
+     - Open: as D2
+   * - D4
+     - A short ``rst_n`` pulse while an arm waits behind a pending copy. If
+       the ``pclk`` end left reset four edges after ``rst_n`` rose and the
+       launch took one more stage than the plan stated, the arm could be
+       sent before the register block saw the reset and launched after the
+       end left it.
+     - High
+     - The plan gives the stages of a copy edge by edge, and
+       ``u_reset_sync_copy_release`` holds the ``pclk`` end for six edges
+       after ``rst_n`` rises, two more than the last launch that can carry
+       an arm.
+     - Stage count in the specification. A zero-delay bench cannot show a
+       synchronizer that settles a cycle late
+     - Fixed in the plan and the RTL, not shown by a test
+   * - D5
+     - After ``rst_n`` the register block sent its configuration only when a
+       snapshot showed the copy invalid. A send in the cycles before it saw
+       the reset was dropped, and the copy landed about 19 ``pclk`` cycles
+       after the rise, against the 16 that the port document gives.
+     - Medium
+     - The register block clears ``CONFIG_STATUS`` bit 0, holds every send
+       while it sees the reset, and sends its configuration as soon as the
+       copy's ``pclk`` end leaves reset (14.25 cycles at most).
+     - Stage count in the specification
+     - Fixed, no bench check of the bound yet
+   * - D6
+     - The port document said that a status clear takes effect through the
+       next configuration copy, which ``rst_n`` drops, so a clear would be
+       lost and the bit would read 1 again.
+     - Medium
+     - The port document names the status clear copy, whose ends are both in
+       the ``presetn`` domain, and says that ``rst_n`` alone does not affect
+       it.
+     - Document
+     - Fixed, no bench case clears a bit across ``rst_n``
+   * - D7
+     - An uncorrectable error sets ``ERR_STATUS`` bit 1, software writes 0x2,
+       and a second uncorrectable error arrives before the clear lands. The
+       clear removes it, and ``irq_fatal`` is not raised for it. The design
+       before the repair behaved the same.
+     - Medium
+     - None in this change. The port document states that the clear lands
+       at most 13 ``pclk`` cycles after the write and clears what the
+       ``clk`` domain recorded in that time.
+     - Document
+     - Open
+   * - D8
+     - With one more launch stage than the RTL has, 5 busy cycles would end
+       one edge before the request shows in ``u_copy_pending_sync``.
+     - Low
+     - The specification gives the stage chain, in which the count is exact.
+     - Specification, bench
+     - Fixed
+   * - D9
+     - ``rst_n`` falls just after the first snapshot after ``presetn``. The
+       register block loads the old configuration and sends it, not the
+       reset values that the "Both" row promised.
+     - Low
+     - The row states that outcome.
+     - Document
+     - Fixed
+   * - D10
+     - The plan left open the reset domains of ``u_launch_sync`` and
+       ``u_copy_pending_sync``, the input of ``u_copy_reset_sync``, whether
+       sends are held during the reset, and what ``CONFIG_STATUS`` bit 1
+       shows.
+     - Low
+     - The specification and the port document state each of them. The
+       longest APB wait of the reload after ``presetn`` is still not given.
+     - Document
+     - Fixed but for the reload wait
+   * - D11
+     - Outside the handshakes, the error events of the ordering point and the
+       agents come from ``rst_n``-domain flops straight into the error status,
+       which ``presetn`` resets. An ``rst_n`` edge close to a ``clk`` edge can
+       change an event input at that edge, and a counter can take a mixed
+       sum. This was found by reading the crossings for this change.
+     - Low
+     - None in this change, which repairs the handshakes only.
+     - None
+     - Open
+
+These cases held. ``presetn`` at the send edge mixes the held words, but the
+launch flop stays in reset through the next edge, so nothing is launched.
+``rst_n`` at the ``clk`` edge that loads a copy can mix the copy's fields, but
+it clears the valid bit, and a snapshot at that edge takes the values from
+before it. The arm is a one-time field, and the bit 0 that the reload after
+``presetn`` reads back is never sent again. A copy that left the register
+block before ``presetn`` lands, and the first snapshot after the release is
+discarded because the copy shows as pending, so the next one reads it back.
+``presetn`` with a clear in flight resets both ends of the clear copy, whose
+request synchronizer flushes while ``u_reset_sync_status`` still holds.
