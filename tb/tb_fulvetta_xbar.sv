@@ -323,10 +323,13 @@ module tb_fulvetta_xbar;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // pclk period
+  localparam real PCLK_NS = 40.0;
+
   // Start pclk 7.3 ns late so its edges walk across the clk edges
   initial begin
     #7.3;
-    forever #20.0 pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
   // pclk edges, for bounds on register polls
@@ -340,6 +343,12 @@ module tb_fulvetta_xbar;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
+
+  // Time of the last rising pclk edge, to place resets in the pclk period
+  realtime last_pclk_rise = 0;
+
+  always @(posedge pclk)
+    last_pclk_rise = $realtime;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1748,10 +1757,117 @@ module tb_fulvetta_xbar;
       for (int c = 0; c < 4; c++)
         note($sformatf("core %0d lost %0d requests to the reset so far", c, lost_requests[c]));
     end
+    copy_after_reset_bound();
     drop_armed_injection();
     keep_errors_over_reset();
     single_credit_after_reset();
     test_mode_release();
+  endtask
+
+  // First target request and snoops of one watched read, as edge times
+  longint grant_watch_line = -1;
+  realtime grant_request_time;
+  realtime grant_snoop_time [4];
+
+  always @(posedge clk) begin
+    if (grant_watch_line >= 0 && rst_n) begin
+      for (int t = 0; t < 2; t++)
+        if (tgt_req_valid[t] && !tgt_req_write[t] && longint'(tgt_req_addr[t]) == grant_watch_line
+            && grant_request_time < 0)
+          grant_request_time = $realtime;
+      for (int c = 0; c < 4; c++)
+        if (core_snp_valid[c] && longint'(core_snp_addr[c]) == grant_watch_line && grant_snoop_time[c] < 0)
+          grant_snoop_time[c] = $realtime;
+    end
+  end
+
+  // After rst_n alone nothing is granted until the configuration has been
+  // copied again, at most 16 pclk cycles after the rise. A read presented in
+  // the first cycle after release waits for that copy, so its grant bounds
+  // the copy at the pins: its snoops and its target request must come within
+  // 16 pclk cycles of the rise plus the 8-cycle request-to-snoop pipeline.
+  // Eight pulses walk the rise across the pclk period.
+  task automatic copy_after_reset_bound();
+    longint line;
+    int core;
+    int target;
+    real bound_ns;
+    real landing_ns;
+    real rise_phase;
+    realtime rise;
+    real request_ns;
+    real snoop_ns;
+    real worst_ns;
+    string problems;
+    string failures;
+    note("reset_clk: a read sent in the first cycle after rst_n is granted within 16 pclk cycles of the rise");
+    stop_traffic();
+    wait_idle("copy bound set-up");
+    bound_ns = 16.0 * PCLK_NS + 8.0 * period_ns;
+    landing_ns = 14.25 * PCLK_NS + 8.0 * period_ns;
+    worst_ns = 0;
+    failures = "";
+    for (int k = 0; k < 8; k++) begin
+      target = k % 2;
+      core = k % 4;
+      line = (target == 0 ? TARGET0_LINES : 64'h200_0000) + 64'h3600 + longint'(k);
+      wait_config("copy bound");
+
+      // Pick the edge whose pulse rises in the next 5 ns of the pclk period.
+      // pulse_clk_reset(2, ..., 0.3) rises 4.3 periods after that edge.
+      do begin
+        @(posedge clk);
+        rise_phase = $realtime + 4.3 * period_ns - last_pclk_rise;
+        rise_phase -= PCLK_NS * $floor(rise_phase / PCLK_NS);
+      end while (int'($floor(rise_phase / 5.0)) != k);
+
+      grant_watch_line = line;
+      grant_request_time = -1;
+      grant_snoop_time = '{-1, -1, -1, -1};
+      pulse_clk_reset(2, line, core, 0.3);
+      rise = $realtime;
+      rise_phase = rise - last_pclk_rise;
+      wait_core(core, "copy bound read");
+      grant_watch_line = -1;
+
+      // Judge the target request and the latest of the three snoops
+      problems = "";
+      snoop_ns = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (c == core)
+          continue;
+        if (grant_snoop_time[c] < 0)
+          problems = {problems, $sformatf(" core %0d was not snooped;", c)};
+        else if (grant_snoop_time[c] - rise > snoop_ns)
+          snoop_ns = grant_snoop_time[c] - rise;
+      end
+      request_ns = grant_request_time - rise;
+      if (grant_request_time < 0)
+        problems = {problems, $sformatf(" target %0d never saw the read;", target)};
+      else if (request_ns > bound_ns)
+        problems = {problems, $sformatf(" target request %0.2f ns after the rise;", request_ns)};
+      if (snoop_ns > bound_ns)
+        problems = {problems, $sformatf(" last snoop %0.2f ns after the rise;", snoop_ns)};
+      if (request_ns > worst_ns)
+        worst_ns = request_ns;
+      if (snoop_ns > worst_ns)
+        worst_ns = snoop_ns;
+      note($sformatf("rise %0.2f ns after a pclk edge: target %0d request at %0.2f ns (%0.2f pclk cycles), %s",
+                     rise_phase, target, request_ns, request_ns / PCLK_NS,
+                     $sformatf("last snoop at %0.2f ns, bound %0.2f ns", snoop_ns, bound_ns)));
+      if (problems != "")
+        failures = {failures, $sformatf(" rise %0.2f ns into the pclk period:%s", rise_phase, problems)};
+    end
+    note($sformatf("copy bound after rst_n: latest grant seen %0.2f ns (%0.2f pclk cycles) after the rise, %s",
+                   worst_ns, worst_ns / PCLK_NS,
+                   $sformatf("so the copy was in use within %0.2f pclk cycles",
+                             (worst_ns - 8.0 * period_ns) / PCLK_NS)));
+    if (worst_ns > landing_ns)
+      note($sformatf("the latest grant is later than a landing at 14.25 pclk cycles plus the path (%0.2f ns)",
+                     landing_ns));
+    if (failures != "")
+      fail_at_end({"reset_clk: a read after rst_n was not granted within 16 pclk cycles plus the request path;",
+                   failures});
   endtask
 
   // Release rst_n once with test_mode low and once with it high, from idle
