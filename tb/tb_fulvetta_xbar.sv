@@ -1759,6 +1759,7 @@ module tb_fulvetta_xbar;
     end
     copy_after_reset_bound();
     drop_armed_injection();
+    drop_arm_short_pulse();
     keep_errors_over_reset();
     single_credit_after_reset();
     test_mode_release();
@@ -2025,7 +2026,7 @@ module tb_fulvetta_xbar;
     failed_delays = '{"", ""};
     for (int target = 0; target < 2; target++) begin
       for (int k = 0; k < $size(delays); k++) begin
-        armed_injection_phase(target, delays[k], bases[target] + longint'(k), problems);
+        armed_injection_phase(target, delays[k], bases[target] + longint'(k), 3.0 * period_ns, 0, problems);
         if (problems != "") begin
           failures++;
           failed_delays[target] = {failed_delays[target], failed_delays[target] == "" ? "" : ", ",
@@ -2045,15 +2046,71 @@ module tb_fulvetta_xbar;
     end
   endtask
 
+  // The same drop for rst_n pulses shorter than one pclk period, 26 ns and
+  // 33 ns, from 0 to 40 ns after P0. Each pulse still lasts 2 clk cycles, the
+  // shortest rst_n allowed, and the core and target models reset only at a
+  // clk edge. The last cases write the arm behind a copy of the window and
+  // pulse rst_n 1 and 3 pclk cycles after P0, while the arm still waits for
+  // that copy to finish.
+  task automatic drop_arm_short_pulse();
+    real widths [2] = '{26.0, 33.0};
+    int delays [9] = '{0, 5, 10, 15, 20, 25, 30, 35, 40};
+    int behind_delays [2] = '{40, 120};
+    longint bases [2] = '{TARGET0_LINES + 64'h3500, 64'h200_3500};
+    string problems;
+    string failed_case;
+    string failed_cases;
+    int index;
+    int failures;
+    int cases;
+    note("reset_clk: rst_n pulses shorter than a pclk period drop an ERR_INJECT arm too");
+    stop_traffic();
+    wait_idle("short pulse set-up");
+    failures = 0;
+    cases = 0;
+    failed_cases = "";
+    for (int target = 0; target < 2; target++) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int k = 0; k < $size(delays) + $size(behind_delays); k++) begin
+          index = w * 16 + k;
+          if (k < $size(delays))
+            armed_injection_phase(target, delays[k], bases[target] + longint'(index), widths[w], 0, problems);
+          else
+            armed_injection_phase(target, behind_delays[k - $size(delays)], bases[target] + longint'(index),
+                                  widths[w], 1, problems);
+          cases++;
+          if (problems != "") begin
+            failures++;
+            if (k < $size(delays))
+              failed_case = $sformatf("target %0d, %0.0f ns wide, %0d ns after P0", target, widths[w], delays[k]);
+            else
+              failed_case = $sformatf("target %0d, %0.0f ns wide, %0d ns after P0 behind a copy", target,
+                                      widths[w], behind_delays[k - $size(delays)]);
+            if (failed_cases != "")
+              failed_cases = {failed_cases, "; "};
+            failed_cases = {failed_cases, failed_case};
+            armed_injection_recover(target, bases[target] + 64'h80 + longint'(index));
+          end
+        end
+      end
+    end
+    note($sformatf("short rst_n pulses over an armed injection: %0d of %0d cases failed", failures, cases));
+    if (failures > 0)
+      fail_at_end({"reset_clk: a short rst_n pulse did not drop the armed injection of ", failed_cases});
+  endtask
+
   // One phase: with the configuration in effect and the system idle, arm an
-  // injection of two flipped bits for a target, pull rst_n low for 3 clk
-  // cycles at a delay after P0, and check that the arm is gone.
+  // injection of two flipped bits for a target, pull rst_n low for low_ns at
+  // a delay after P0, and check that the arm is gone. With behind_copy the
+  // arm is written right after WIN_MASK is rewritten with its own value, so
+  // that it waits in the register block behind that copy.
   // ERR_INJECT bit 0 is polled for 40 pclk cycles once CONFIG_STATUS shows
   // the copy, and core 0's read of a fresh line of the target must be
   // answered within 300 cycles, with no uncorrectable tag entry recorded.
   // The core model checks the read's data. Problems holds what failed, and is
   // empty when the phase passes.
-  task automatic armed_injection_phase(int target, int delay, longint line, output string problems);
+  task automatic armed_injection_phase(int target, int delay, longint line, real low_ns, bit behind_copy,
+                                      output string problems);
     string what;
     logic [31:0] data;
     logic [31:0] tag_before;
@@ -2061,19 +2118,23 @@ module tb_fulvetta_xbar;
     longint answer_cycles;
     realtime p0;
     realtime p0_offset;
-    what = $sformatf("target %0d, rst_n %0d ns after P0", target, delay);
+    what = $sformatf("target %0d, rst_n %0d ns after P0 for %0.1f ns", target, delay, low_ns);
+    if (behind_copy)
+      what = {what, ", arm behind a copy"};
     problems = "";
     wait_config(what);
     apb_read(REG_TAG_ERROR, tag_before);
 
     // apb_write returns at the edge at which the access phase completes
+    if (behind_copy)
+      apb_write(REG_WIN_MASK, window_mask);
     apb_write(REG_ERR_INJECT, target == 0 ? 32'h5 : 32'h7);
     p0 = $realtime;
     p0_offset = p0 - last_clk_rise;
     if (delay > 0)
       #(real'(delay));
     rst_n = 0;
-    #(3.0 * period_ns);
+    #(low_ns);
     rst_n = 1;
     note($sformatf("%s: P0 at %0.2f ns, %0.2f ns after a clk rise; rst_n low from %0.2f to %0.2f ns", what, p0,
                    p0_offset, p0 + real'(delay), $realtime));
