@@ -1760,6 +1760,7 @@ module tb_fulvetta_xbar;
     copy_after_reset_bound();
     drop_armed_injection();
     drop_arm_short_pulse();
+    keep_clear_over_reset();
     keep_errors_over_reset();
     single_credit_after_reset();
     test_mode_release();
@@ -1943,6 +1944,74 @@ module tb_fulvetta_xbar;
     for (int k = 0; k < 5; k++)
       if (current[k] !== recorded[k])
         fail($sformatf("%s: %s reads 0x%08h, 0x%08h before rst_n", what, names[k], current[k], recorded[k]));
+  endtask
+
+  // A write of 1 to ERR_STATUS bit 0 shortly before rst_n alone must still
+  // clear the clk side's bit, because the status clear copy is not in the
+  // rst_n domain. rst_n is pulsed for 3 clk cycles at 0 to 40 ns after the
+  // write completes, and the bit must read 0 after two status copies.
+  task automatic keep_clear_over_reset();
+    int delays [4] = '{0, 10, 20, 40};
+    longint line;
+    logic [31:0] data;
+    realtime p0;
+    string what;
+    string failed_delays;
+    int failures;
+    note("reset_clk: an ERR_STATUS clear written just before rst_n alone is not lost");
+    stop_traffic();
+    wait_idle("status clear set-up");
+    failures = 0;
+    failed_delays = "";
+    for (int k = 0; k < $size(delays); k++) begin
+      what = $sformatf("ERR_STATUS clear, rst_n %0d ns after P0", delays[k]);
+      wait_config(what);
+
+      // Record one corrected data error
+      line = TARGET0_LINES + 64'h3700 + longint'(k);
+      push_command(0, CMD_WRITE, line);
+      wait_idle("status clear line");
+      wdat_inject_count[0] = 1;
+      wdat_inject_bits[0] = 1;
+      push_command(0, CMD_EVICT, line);
+      wait_idle("status clear error");
+      wait_status_copy();
+      expect_status(32'h1, 32'h1, {what, ", before the clear"});
+
+      // Clear the bit and pulse rst_n
+      apb_write(REG_ERR_STATUS, 32'h1);
+      p0 = $realtime;
+      if (delays[k] > 0)
+        #(real'(delays[k]));
+      rst_n = 0;
+      #(3.0 * period_ns);
+      rst_n = 1;
+      note($sformatf("%s: P0 at %0.2f ns, rst_n low from %0.2f to %0.2f ns", what, p0, p0 + real'(delays[k]),
+                     $realtime));
+      wait_config(what);
+
+      // Read the bit after each of two status copies
+      for (int n = 0; n < 2; n++) begin
+        wait_status_copy();
+        apb_read(REG_ERR_STATUS, data);
+        if (data[0])
+          break;
+      end
+      if (data[0]) begin
+        failures++;
+        if (failed_delays != "")
+          failed_delays = {failed_delays, ", "};
+        failed_delays = {failed_delays, $sformatf("%0d", delays[k])};
+        note($sformatf("%s: failed: ERR_STATUS reads 0x%0h after the reset", what, data));
+        apb_write(REG_ERR_STATUS, 32'h1);
+        wait_status_copy();
+      end else begin
+        note($sformatf("%s: ERR_STATUS bit 0 still reads 0 after two status copies", what));
+      end
+    end
+    note($sformatf("status clear over rst_n: %0d of %0d phases failed", failures, $size(delays)));
+    if (failures > 0)
+      fail_at_end({"reset_clk: rst_n lost the ERR_STATUS clear written ", failed_delays, " ns before it fell"});
   endtask
 
   // Status, counters and TAG_ERROR recorded before rst_n read back unchanged (C3)
