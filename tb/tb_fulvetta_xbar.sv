@@ -2334,7 +2334,103 @@ module tb_fulvetta_xbar;
     end
     stop_traffic();
     wait_idle("reset_apb");
+    window_write_over_presetn();
     counting_start_after_presetn();
+  endtask
+
+  // A WIN_MATCH write followed by presetn alone 1 to 400 ns after the write
+  // completes. The reload reads back the old match or the new one and no
+  // other, and the clk side routes by the value read back: a line that it
+  // sends to target 1 reaches target 1, and the other match's line reaches
+  // target 0. The models accept either target during the probes, so that a
+  // misroute is recorded here and the phases go on. The first phase starts
+  // 1 ns after P0 so that presetn does not race the write's own edge.
+  task automatic window_write_over_presetn();
+    logic [31:0] match_values [2] = '{32'h4000_0000, 32'h5000_0000};
+    longint probes [2] = '{64'h200_8000, 64'h280_8000};
+    int delays [11] = '{1, 40, 80, 120, 160, 200, 240, 280, 320, 360, 400};
+    logic [31:0] old_match;
+    logic [31:0] new_match;
+    logic [31:0] data;
+    longint line;
+    longint reads [2];
+    realtime p0;
+    int kept;
+    int target;
+    string what;
+    string problems;
+    string old_phases;
+    string new_phases;
+    string failures;
+    note("reset_apb: presetn alone 1 to 400 ns after a WIN_MATCH write reloads the old or the new match");
+    old_phases = "";
+    new_phases = "";
+    failures = "";
+    for (int k = 0; k < $size(delays); k++) begin
+      what = $sformatf("presetn %0d ns after the WIN_MATCH write", delays[k]);
+      wait_config(what);
+      old_match = window_match;
+      new_match = old_match == match_values[0] ? match_values[1] : match_values[0];
+      alternate_mask = window_mask;
+      alternate_match = new_match;
+      window_alternate = 1;
+
+      // Write the new match and pull presetn low for 3 pclk cycles
+      apb_write(REG_WIN_MATCH, new_match);
+      p0 = $realtime;
+      #(real'(delays[k]));
+      presetn = 0;
+      repeat (3) @(posedge pclk);
+      presetn <= 1;
+      apb_read(REG_WIN_MATCH, data);
+      note($sformatf("%s: P0 at %0.2f ns, WIN_MATCH reads 0x%08h (old 0x%08h, new 0x%08h)", what, p0, data,
+                     old_match, new_match));
+      problems = "";
+      if (data != old_match && data != new_match) begin
+        problems = $sformatf(" WIN_MATCH reads 0x%08h;", data);
+        apb_write(REG_WIN_MATCH, new_match);
+        data = new_match;
+      end else if (data == new_match) begin
+        new_phases = {new_phases, $sformatf(" %0d", delays[k])};
+      end else begin
+        old_phases = {old_phases, $sformatf(" %0d", delays[k])};
+      end
+      wait_config(what);
+      window_match = data;
+      alternate_match = data == old_match ? new_match : old_match;
+
+      // Read a line of each match from core 3
+      kept = data == match_values[0] ? 0 : 1;
+      for (int m = 0; m < 2; m++) begin
+        line = probes[m] + longint'(k);
+        target = m == kept ? 1 : 0;
+        reads = target_reads;
+        push_command(3, CMD_READ_SHARED, line);
+        wait_core(3, "window probe");
+        if (target_reads[target] != reads[target] + 1 || target_last_read_line[target] != line)
+          problems = {problems, $sformatf(" %s did not reach target %0d;", line_text(line), target)};
+      end
+      window_alternate = 0;
+      if (problems != "") begin
+        note($sformatf("%s: failed:%s", what, problems));
+        failures = {failures, $sformatf(" %s:%s", what, problems)};
+      end else begin
+        note($sformatf("%s: the %s match is in use, probes reached targets 1 and 0", what,
+                       data == new_match ? "new" : "old"));
+      end
+    end
+    if (old_phases == "")
+      old_phases = " none";
+    if (new_phases == "")
+      new_phases = " none";
+    note({"WIN_MATCH reads back the old match for presetn at", old_phases, " ns and the new one at", new_phases,
+          " ns after the write"});
+    if (failures != "")
+      fail_at_end({"reset_apb: a WIN_MATCH write over presetn:", failures});
+
+    // Return to the window of the run
+    if (window_match != match_values[0])
+      set_window(window_mask, match_values[0]);
   endtask
 
   // Cycles of core 0's write beats while a boundary trial records them
