@@ -1788,6 +1788,7 @@ module tb_fulvetta_xbar;
   // the first cycle after release waits for that copy, so its grant bounds
   // the copy at the pins: its snoops and its target request must come within
   // 16 pclk cycles of the rise plus the 8-cycle request-to-snoop pipeline.
+  // The target request is also bounded from below by the earliest landing.
   // Eight pulses walk the rise across the pclk period.
   task automatic copy_after_reset_bound();
     longint line;
@@ -1800,15 +1801,25 @@ module tb_fulvetta_xbar;
     real request_ns;
     real snoop_ns;
     real worst_ns;
+    realtime clk_before_rise;
+    realtime toggle;
+    real earliest_ns;
+    real margin_ns;
+    real least_margin_ns;
+    int clk_edges;
     string problems;
     string failures;
+    string early;
     note("reset_clk: a read sent in the first cycle after rst_n is granted within 16 pclk cycles of the rise");
+    note("reset_clk: the same read is not granted before the copy's request has passed the clk synchronizer");
     stop_traffic();
     wait_idle("copy bound set-up");
     bound_ns = 16.0 * PCLK_NS + 8.0 * period_ns;
     landing_ns = 14.25 * PCLK_NS + 8.0 * period_ns;
     worst_ns = 0;
+    least_margin_ns = 1.0e9;
     failures = "";
+    early = "";
     for (int k = 0; k < 8; k++) begin
       target = k % 2;
       core = k % 4;
@@ -1829,6 +1840,7 @@ module tb_fulvetta_xbar;
       pulse_clk_reset(2, line, core, 0.3);
       rise = $realtime;
       rise_phase = rise - last_pclk_rise;
+      clk_before_rise = last_clk_rise;
       wait_core(core, "copy bound read");
       grant_watch_line = -1;
 
@@ -1859,6 +1871,26 @@ module tb_fulvetta_xbar;
                      $sformatf("last snoop at %0.2f ns, bound %0.2f ns", snoop_ns, bound_ns)));
       if (problems != "")
         failures = {failures, $sformatf(" rise %0.2f ns into the pclk period:%s", rise_phase, problems)};
+
+      // The copy's pclk end leaves reset at pclk edge 6 after the rise at the
+      // earliest, u_copy_reset_sync passes that on at edge 8, copy_ready rises
+      // at edge 9 and the send is at edge 10 (S), so copy_request toggles at
+      // edge 13 (S+3) at the earliest. Its two-stage clk synchronizer passes
+      // the toggle on at the second clk edge strictly after edge 13, and no
+      // target request can be seen before that edge.
+      toggle = rise - rise_phase + 13.0 * PCLK_NS;
+      clk_edges = int'($floor((toggle - clk_before_rise) / period_ns)) + 2;
+      earliest_ns = clk_before_rise + clk_edges * period_ns - rise;
+      margin_ns = request_ns - earliest_ns;
+      if (grant_request_time >= 0 && margin_ns < least_margin_ns)
+        least_margin_ns = margin_ns;
+      note($sformatf("rise %0.2f ns after a pclk edge: toggle at %0.2f ns, earliest request %0.2f ns, %s",
+                     rise_phase, toggle - rise, earliest_ns,
+                     $sformatf("measured %0.2f ns, margin %0.2f ns", request_ns, margin_ns)));
+      if (grant_request_time >= 0 && margin_ns < -0.001)
+        early = {early, $sformatf(" rise %0.2f ns into the pclk period: target %0d request at %0.2f ns, %s",
+                                  rise_phase, target, request_ns,
+                                  $sformatf("earliest %0.2f ns;", earliest_ns))};
     end
     note($sformatf("copy bound after rst_n: latest grant seen %0.2f ns (%0.2f pclk cycles) after the rise, %s",
                    worst_ns, worst_ns / PCLK_NS,
@@ -1870,6 +1902,10 @@ module tb_fulvetta_xbar;
     if (failures != "")
       fail_at_end({"reset_clk: a read after rst_n was not granted within 16 pclk cycles plus the request path;",
                    failures});
+    note($sformatf("copy lower bound after rst_n: least margin %0.2f ns (%0.2f clk cycles)",
+                   least_margin_ns, least_margin_ns / period_ns));
+    if (early != "")
+      fail_at_end({"reset_clk: a read after rst_n reached its target before the copy could have landed;", early});
   endtask
 
   // Release rst_n once with test_mode low and once with it high, from idle
