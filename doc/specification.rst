@@ -1209,7 +1209,14 @@ Testbench runs
        count exceeds its depth. At the end ``rst_n`` is released from idle
        once with ``test_mode`` low and once with it high, and every
        ``core<i>_req_ready`` and each target's first response credit must
-       come exactly 2 edges earlier in test mode
+       come exactly 2 edges earlier in test mode. A read sent in the first
+       cycle after ``rst_n`` is granted within the bounds of the copy's
+       stages, at eight phases of the rise. ``ERR_INJECT`` armed for either
+       target and ``rst_n`` pulsed from 0 to 80 ns after the write, 3
+       ``clk`` cycles long or shorter than a ``pclk`` cycle, and once with
+       the arm waiting behind a copy: the arm is dropped and a read of that
+       target is answered. An ``ERR_STATUS`` clear written up to 40 ns
+       before ``rst_n`` is not lost
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, at each phase of a handshake. A line
        mapped to target 1 by a non-reset window is written back, and read
@@ -1220,7 +1227,9 @@ Testbench runs
        the eviction, once with ``test_mode`` low and once with it high.
        ``CORR_COUNT`` gives the first counted beat's offset from the release,
        which each sweep must fix to one cycle, and which must be exactly 2
-       cycles earlier in test mode
+       cycles earlier in test mode. A ``WIN_MATCH`` write followed by
+       ``presetn`` from 1 to 400 ns later reads back the old or the new
+       match, never another, and lines go to the target that it gives
    * - ``errors``
      - Single and double errors on ``core<i>_wdat``, Dirty ``srsp`` data,
        ``tgt<t>_rsp`` beats and a tag entry (``ERR_INJECT``). Poisoned beats

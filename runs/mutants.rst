@@ -649,3 +649,52 @@ beside the top's bench::
 figures of the top's bench alone, which are what bind at a release: 100% of
 all mutants and 95% of the control mutants, with the same survivor. The two
 ``ordering_point.sv:414`` mutants at the top remain, as argued above.
+
+The configuration copy repair
+-----------------------------
+
+The repair of the configuration copy (a47105a and 6109307) changed
+``config_sync.sv``, ``apb_regs.sv`` and the top, and the bench gained the
+``reset_clk`` and ``reset_apb`` checks of the new reset rules. The top was run
+with its own output folders::
+
+   signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,mutants --out build/s_mut4
+   signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage -j 4 --out build/s_cov
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``runs.csv``)
+     - Commit
+     - Mutants, all
+     - Mutants, control
+     - Lines, branches
+   * - ``fulvetta_xbar_mutants_copy_a``
+     - 6109307, bench of 0c639fa
+     - 28 of 30
+     - 18 of 20
+     - not run
+   * - ``fulvetta_xbar_mutants_copy_b``
+     - 6109307, bench of f5530e4 (cherry-picked)
+     - 29 of 30
+     - 18 of 20
+     - 100%, 99.03% (bench of fce00e3)
+
+Two new survivors came from the repair in the first run.
+
+* ``reset_sync.sv:22``, ``test_mode`` stuck at 1 in ``u_reset_sync_copy``.
+  The copy's ``pclk`` end then leaves reset two ``pclk`` edges early. The
+  ``reset_clk`` run now bounds the grant of a read sent after ``rst_n`` from
+  below as well, from the stages that the specification gives, and catches
+  it (the design's grants come 62.5 ns after that bound at all eight phases).
+* ``config_sync.sv:119``, the mask ``!copy_reset`` on the arm in the held
+  word stuck at 1, survives. A send that the mask acts on happens at the edge
+  after ``u_copy_reset_sync`` shows the reset, and its launch reaches
+  ``u_launch_sync`` at the fourth ``pclk`` edge after ``rst_n`` falls at the
+  latest, while the copy's ``pclk`` end is held in reset for six edges after
+  ``rst_n`` rises. So the arm that the mask drops is dropped by the reset as
+  well, and no run at the pins can tell the mutant from the design. The mask
+  is kept as a second guard on the arm. The ``ordering_point.sv:414``
+  survivors are those argued above.
+
+Gate simulation was not run for these changes; the top's sign-off runs it.
