@@ -678,7 +678,7 @@ with its own output folders::
      - 6109307, bench of f5530e4 (cherry-picked)
      - 29 of 30
      - 18 of 20
-     - 100%, 99.03% (bench of fce00e3)
+     - 100%, 99.03% (bench of 0c639fa)
 
 Two new survivors came from the repair in the first run.
 
