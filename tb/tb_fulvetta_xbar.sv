@@ -2480,12 +2480,13 @@ module tb_fulvetta_xbar;
   // One trial: a WriteBack whose four beats each carry a single error, with
   // presetn released a given number of cycles after the eviction. Narrow the
   // first beat offset (from the release) that the counters can still see.
-  task automatic counting_trial(bit in_test_mode, int delay, inout int lowest, inout int highest);
+  task automatic counting_trial(bit in_test_mode, int trial, int delay, inout int lowest, inout int highest,
+                                output int first_beat);
     longint line;
     longint release_cycle;
     logic [31:0] count;
     int counted;
-    line = TARGET0_LINES + 64'h5000 + longint'(delay) + (in_test_mode ? 64'h100 : 64'h0);
+    line = TARGET0_LINES + 64'h5000 + longint'(trial) + (in_test_mode ? 64'h100 : 64'h0);
     push_command(0, CMD_WRITE, line);
     wait_idle("boundary line");
     @(posedge clk);
@@ -2533,6 +2534,7 @@ module tb_fulvetta_xbar;
       lowest = max_int(lowest, int'(wdat_fire_cycles[3 - counted] - release_cycle) + 1);
     if (counted > 0)
       highest = min_int(highest, int'(wdat_fire_cycles[4 - counted] - release_cycle));
+    first_beat = int'(wdat_fire_cycles[0] - release_cycle);
     note($sformatf("test_mode %0d, release %0d cycles after the eviction: beats at %0d to %0d from the release, %0d counted",
                    in_test_mode, delay, wdat_fire_cycles[0] - release_cycle, wdat_fire_cycles[3] - release_cycle,
                    counted));
@@ -2549,18 +2551,63 @@ module tb_fulvetta_xbar;
   // The error counters leave reset through their own two-stage synchronizer.
   // In test mode it is passed, so the first counted beat moves exactly 2
   // cycles earlier against the release of presetn.
+  //
+  // Core 0 holds each WriteBack a random 0 to 10 cycles (writeback_delay_max
+  // from the reset_apb traffic), so the beat offsets of the 24 fixed delays
+  // depend on the seed and can skip the boundary. Further trials run without
+  // the hold, where the eviction-to-beat distance is fixed, and aim the four
+  // beats at the offsets still undecided.
   task automatic counting_start_after_presetn();
     int lowest [2];
     int highest [2];
+    int first_beat;
+    int reach;
+    int width;
+    int aim;
+    int delay;
+    int extra;
+    int hold;
+    string trials;
     note("reset_apb: the error counters start 2 cycles earlier after presetn with test_mode high");
     for (int mode = 0; mode < 2; mode++) begin
       lowest[mode] = -1000;
       highest[mode] = 1000;
-      for (int delay = 0; delay < 24; delay++)
-        counting_trial(mode == 1, delay, lowest[mode], highest[mode]);
+
+      // Fixed delays
+      reach = 1000;
+      for (int trial = 0; trial < 24; trial++) begin
+        counting_trial(mode == 1, trial, trial, lowest[mode], highest[mode], first_beat);
+        reach = min_int(reach, first_beat + trial);
+      end
       note($sformatf("test_mode %0d: the first counted beat lies %0d to %0d cycles from the release", mode,
                      lowest[mode], highest[mode]));
-      if (lowest[mode] != highest[mode])
+
+      // Aimed trials while the boundary is undecided
+      extra = 0;
+      if (lowest[mode] < highest[mode]) begin
+        note($sformatf("test_mode %0d: up to 16 further trials without the WriteBack hold aim beats between %0d and %0d",
+                       mode, lowest[mode], highest[mode]));
+        hold = writeback_delay_max[0];
+        writeback_delay_max[0] = 0;
+        while (lowest[mode] < highest[mode] && extra < 16) begin
+
+          // Center the four beats on the undecided offsets
+          width = highest[mode] - lowest[mode];
+          aim = lowest[mode] + (width - 4) / 2;
+          delay = max_int(0, min_int(48, reach - aim));
+          counting_trial(mode == 1, 24 + extra, delay, lowest[mode], highest[mode], first_beat);
+          reach = first_beat + delay;
+          extra++;
+        end
+        writeback_delay_max[0] = hold;
+        trials = extra == 1 ? "1 further trial" : $sformatf("%0d further trials", extra);
+        note($sformatf("test_mode %0d: after %s the first counted beat lies %0d to %0d cycles from the release",
+                       mode, trials, lowest[mode], highest[mode]));
+      end
+      if (lowest[mode] > highest[mode])
+        fail($sformatf("reset_apb: the trials with test_mode %0d disagree on the first counted beat (%0d to %0d)",
+                       mode, lowest[mode], highest[mode]));
+      else if (lowest[mode] != highest[mode])
         fail($sformatf("reset_apb: the trials with test_mode %0d did not fix one first counted beat", mode));
     end
     if (lowest[1] != lowest[0] - 2)
