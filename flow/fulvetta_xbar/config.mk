@@ -32,3 +32,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/fulvetta_xbar/synth_hook.tcl
+
+# Keep out the gates whose largest size still gives an output slew over the repair's 0.35 ns at ss
+# with one small load. repair_design cannot fix such a driver, so it put up to 31 buffers in a row
+# behind each, and the ordering point's tag search lost 1.1 ns at global route.
+export DONT_USE_CELLS += \
+    sky130_fd_sc_hd__a2111oi_* sky130_fd_sc_hd__o41ai_* sky130_fd_sc_hd__nor4_* sky130_fd_sc_hd__nor4b_* \
+    sky130_fd_sc_hd__nor4bb_* sky130_fd_sc_hd__o311ai_* sky130_fd_sc_hd__a311oi_*

@@ -19,3 +19,9 @@ read_corners $slow_views $fast_views
 read_db $stage_input
 read_sdc $::env(TOP_SDC)
 set_parasitics
+
+# Keep the repairs off the gates that synthesis leaves out (config.mk).
+set_dont_use {
+  sky130_fd_sc_hd__a2111oi_* sky130_fd_sc_hd__o41ai_* sky130_fd_sc_hd__nor4_* sky130_fd_sc_hd__nor4b_*
+  sky130_fd_sc_hd__nor4bb_* sky130_fd_sc_hd__o311ai_* sky130_fd_sc_hd__a311oi_*
+}
