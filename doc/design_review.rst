@@ -569,7 +569,7 @@ reviewed from the requirements and that plan alone, by working cases edge by
 edge with both resets asserted at any phase. D1 to D3 are the faults that led
 to the change, and D4 to D11 came from the review of the changed plan. "Passed"
 means that the named bench runs passed under ``signoff run --only
-design,bench`` on RTL commit 6109307.
+design,bench`` on RTL commit 6109307 with the bench of 94a536a.
 
 .. list-table::
    :header-rows: 1
@@ -627,9 +627,11 @@ design,bench`` on RTL commit 6109307.
        ``u_reset_sync_copy_release`` holds the ``pclk`` end for six edges
        after ``rst_n`` rises, two more than the last launch that can carry
        an arm.
-     - Stage count in the specification. A zero-delay bench cannot show a
-       synchronizer that settles a cycle late
-     - Fixed in the plan and the RTL, not shown by a test
+     - ``test=reset_clk``: the grant of a read sent after ``rst_n`` comes no
+       earlier than the six-edge hold allows, at eight phases, and ``rst_n``
+       pulses of 26 and 33 ns after an arm drop it. A zero-delay bench cannot
+       show a synchronizer that settles a cycle late
+     - Passed, but for the late-settling synchronizer
    * - D5
      - After ``rst_n`` the register block sent its configuration only when a
        snapshot showed the copy invalid. A send in the cycles before it saw
@@ -639,8 +641,9 @@ design,bench`` on RTL commit 6109307.
      - The register block clears ``CONFIG_STATUS`` bit 0, holds every send
        while it sees the reset, and sends its configuration as soon as the
        copy's ``pclk`` end leaves reset (14.25 cycles at most).
-     - Stage count in the specification
-     - Fixed, no bench check of the bound yet
+     - ``test=reset_clk``: a read sent in the first cycle after ``rst_n`` is
+       granted at most 15.22 ``pclk`` cycles after the rise, at eight phases
+     - Passed
    * - D6
      - The port document said that a status clear takes effect through the
        next configuration copy, which ``rst_n`` drops, so a clear would be
@@ -649,8 +652,9 @@ design,bench`` on RTL commit 6109307.
      - The port document names the status clear copy, whose ends are both in
        the ``presetn`` domain, and says that ``rst_n`` alone does not affect
        it.
-     - Document
-     - Fixed, no bench case clears a bit across ``rst_n``
+     - ``test=reset_clk``: an ``ERR_STATUS`` clear written 0 to 40 ns before
+       ``rst_n`` stays clear
+     - Passed
    * - D7
      - An uncorrectable error sets ``ERR_STATUS`` bit 1, software writes 0x2,
        and a second uncorrectable error arrives before the clear lands. The

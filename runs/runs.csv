@@ -83,3 +83,10 @@ port_agent_clean_db0cf1a,db0cf1a,port_agent,sign-off,1.261,0,0.099,0,0,243091,"m
 fulvetta_xbar_clean_db0cf1a,db0cf1a,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff (db0cf1a, fresh clone, empty build folder, HOME unset), uninterrupted, 419 min in all: global route 1080 s, detailed route 3911 s, ECO 7497 s (scratch runs beside it), second round 6382 s, third round 899 s; every stage log equal to the clean run at fc0a967 and run fulvetta_xbar_r3b but for times; its sign-off: 29 passed, LVS failed (magic exited with -11, HOME unset); make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --release on the same build folder with HOME set, from the working checkout: SIGNOFF PASS, 31 passed (lock and record pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW)"
 port_agent_clean_240ee69,240ee69,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a fresh clone of the release commit 240ee69 with no build folder and HOME unset; partition to views 1622 s; its sign-off inside make signoff: SIGNOFF PASS, 28 passed (lock N/A in the clone); signoff run --record on its results from the working checkout: SIGNOFF PASS, 28 passed, runs/signoff.csv unchanged; signoff run --release: SIGNOFF PASS, 29 passed"
 fulvetta_xbar_clean_240ee69,240ee69,fulvetta_xbar,sign-off,0.053,0,0.060,0,0,646767,"the same make signoff, uninterrupted, 00:12 to 06:11 (6.0 h), exit 0: placement 428 s, global route 806 s, detailed route 4076 s, ECO 6218 s, second round 4800 s, third round 780 s; every stage log equal to run fulvetta_xbar_clean_db0cf1a but for times; its sign-off: SIGNOFF PASS, 30 passed (lock N/A in the clone), LVS and DRC pass; setup +0.052696 ns, hold +0.060117 ns, 171.41 mW; make -k checks: all pass (flat timing +0.053/+0.060 ns; clock report skew 0.516 ns, level offset 0.019/0.036 ns); make views: 24 views; signoff run --record on its results from the working checkout: SIGNOFF PASS, 30 passed, runs/signoff.csv unchanged; signoff run --release: SIGNOFF PASS, 31 passed"
+fulvetta_xbar_mutants_copy_a,6109307,fulvetta_xbar,bench and mutants,,,,,,,"--out build/s_mut2, bench of 0c639fa; 28 of 30 and 18 of 20; new survivors reset_sync.sv:22 in u_reset_sync_copy (test_mode stuck at 1) and config_sync.sv:119 (the arm mask stuck at 1); ordering_point.sv:414 (two) as before; 1996; latencies 8"
+fulvetta_xbar_mutants_copy_b,6109307,fulvetta_xbar,bench coverage and mutants,,,,,,,"--out build/s_mut4 (bench of 208d789) and build/s_cov2 (bench of 67c687f); 29 of 30 and 18 of 20; reset_sync.sv:22 in u_reset_sync_copy caught by the lower bound on the grant after rst_n; config_sync.sv:119 survives (the arm that it masks is launched into a pclk end still in reset); lines 100% branches 99.03%; 1996; latencies 8"
+port_agent_copy_a,0c639fa,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a clone of 0c639fa with an empty build folder (HOME set); partition to views 1859 s of stages; its sign-off inside make signoff: SIGNOFF FAIL, 27 passed; gatesim failed in reset_apb from seed3 on both netlists (the bench's presetn counting sweep left one cycle undecided; fixed in the bench at 94a536a)"
+fulvetta_xbar_copy_a,0c639fa,fulvetta_xbar,global route (stopped),-1.094,-143.012,0.069,0,not run,,"the same make signoff; synthesis with the repaired RTL, placement 485 s, tree and repair 140 s; global route stopped at its gate (setup -1.094 ns at ss against -0.60 ns): the ordering point's busy vector through 31 clkbuf_1 in a row behind an a2111oi_4, 2150 wire buffers in chains up to 31 long; record runs/config_copy_repair.rst"
+fulvetta_xbar_copy_c,0c639fa,fulvetta_xbar,global route (scratch),-0.380,,0.066,0,not run,,"copy of copy_a's build; global_route.tcl with scratch lines (not committed) that hold repair_design and repair_timing off the output nets of 155 gates of the slow families; global route 871 s; 1 antenna net after repair"
+fulvetta_xbar_copy_b,3ed50dd,fulvetta_xbar,global route,-0.371,-23.005,0.067,0,not run,,"copy of copy_a's build (partition stamps rewritten for the clone's path, files dated back); synthesis without the slow gate families (37216 cells); placement 542 s, worst slack +0.54 ns; tree repair +0.167 ns setup; global route 938 s, 0 antenna nets, longest wire-buffer chain 4; make signoff carries on from the detailed route"
+port_agent_copy_b,3ed50dd,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside copy_b's make signoff, on copy_a's partition build: SIGNOFF PASS, 28 passed (lock N/A in the clone); power 17.492 mW (17.521 mW before, from the new bench's activity)"

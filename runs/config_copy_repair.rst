@@ -1,0 +1,153 @@
+Configuration copy repair
+=========================
+
+The configuration copy from ``pclk`` to ``clk`` had its ``clk`` end (the
+request synchronizer and ``copy_seen``) reset by ``presetn``, while the flops
+that it loads are reset by ``rst_n``. An ``ERR_INJECT`` arm written just before
+``rst_n`` therefore landed after the release and armed the injection again,
+and the next read of that target lost its tag entry and was never answered. A
+``presetn`` edge in the cycle of ``copy_land`` could load part of a copy, and
+``rst_n`` at the edge of a snapshot could hand the register block
+``cfg_valid`` 1 with part of the window already cleared.
+
+Each of the three handshakes now has both ends in one reset domain (*Fulvetta-XBAR
+specification*, section "Configuration and status crossings"): the
+configuration copy in the ``rst_n`` domain, with its ``pclk`` end held for six
+``pclk`` edges after ``rst_n`` rises, and the status clear copy and the
+snapshot in the ``presetn`` domain. The RTL changes are a47105a and 6109307,
+and the design review of the changed plan is D1 to D11 in
+``doc/design_review.rst``.
+
+Bench
+-----
+
+Every figure below is from ``signoff run signoff/fulvetta_xbar.toml --only
+design,bench`` (twelve runs, 16 of 16 items), on the RTL of 6109307 with the
+bench of 94a536a unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (run)
+     - RTL of ce5e681
+     - RTL of 6109307
+   * - ``ERR_INJECT`` 0x5 or 0x7, ``rst_n`` 3 ``clk`` cycles long, 0 to
+       80 ns after the write (``reset_clk``, 18 phases)
+     - 6 phases fail (0, 3 and 8 ns): the arm survives and the read is
+       never answered
+     - all pass, each read answered in 36 cycles
+   * - The same with pulses of 26 and 33 ns, and with the arm behind a copy
+       (``reset_clk``, 44 cases)
+     - not run
+     - all pass
+   * - Grant of a read sent in the first cycle after ``rst_n``
+       (``reset_clk``, 8 phases)
+     - not measured
+     - 558.75 to 608.75 ns after the rise, at most 15.22 ``pclk`` cycles,
+       and 62.5 ns after the lower bound that the copy's stages give
+   * - ``ERR_STATUS`` clear 0 to 40 ns before ``rst_n`` (``reset_clk``)
+     - not run
+     - the bit stays clear at all 4 phases
+   * - ``WIN_MATCH`` write, ``presetn`` 1 to 400 ns later (``reset_apb``)
+     - not run
+     - the old match at 1 and 40 ns and the new one from 80 ns, never another
+   * - Sustained read throughput, snoop and return latency
+     - 1,996 beats per 1000 cycles, 8, 8
+     - 1,996, 8, 8
+
+The top's mutants on the repaired RTL are 29 of 30 and 18 of 20 in control
+(run ``fulvetta_xbar_mutants_copy_b``), and its bench covers 100% of the lines
+and 99.03% of the branches; ``runs/mutants.rst`` gives the survivors. The
+four-state simulation of the RTL passes with 30 of 30 control outputs known by
+the fourth cycle. ``make ci`` passed 12 of 12 steps on a clean clone of 94a536a.
+
+The partition's sign-off runs the top's bench on the partition's netlists from
+random start states. Inside run ``fulvetta_xbar_copy_a`` it failed gate
+simulation in ``reset_apb`` from one seed: the sweep that finds the first
+error beat counted after ``presetn`` left one cycle undecided, because the core
+model holds each WriteBack a random 0 to 10 cycles and the beat offsets of that
+seed skipped it. The design's boundary was the expected one. The sweep now aims
+up to 16 further trials at an undecided cycle (94a536a); 300 of 300 seeds then
+pass on both partition netlists, against 291 of 297 before.
+
+Layout
+------
+
+The RTL change rebuilds the top from synthesis. The partition's RTL did not
+change, and its layout repeats that of release 1.0.
+
+Run ``fulvetta_xbar_copy_a`` (``make signoff`` in a clone of 0c639fa, empty
+build folder) stopped at the global route's gate, which stops a run whose
+setup at ss is below -0.60 ns::
+
+    after global route, slow: setup -1.094 ns, hold 0.378 ns
+    after global route, fast: setup 4.052 ns, hold 0.069 ns
+    Error: global_route.tcl, 343 timing too far off for detailed routing (setup -1.094 ns, hold 0.069 ns)
+
+Every failing path ran from ``u_ordering_point/busy[224]`` to another bit of
+the busy vector through 31 ``clkbuf_1`` in a row, ``wire30059`` to
+``wire29318``, on a two-pin net of about 40 um behind an ``a2111oi_4``. That
+gate's output slew at ss is 0.44 ns with one small load (ss Liberty, 0.1 ns
+input slew, 7 fF), over the 0.35 ns that ``repair_design`` aims for with its
+30% margin, so no buffer at the driver could mend it and the repair put
+another each time. The top held 2,150 wire buffers, in chains of up to 31, 23,
+14 and 10, all behind ``a2111oi_4``, ``o41ai_4``, ``nor4_4`` and
+``a311oi_4``.
+
+Two fixes were tried on copies of that run's build, from the stage that each
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fix
+     - Setup at ss, hold at ff after global route
+     - Antenna nets
+     - Longest wire-buffer chain
+   * - ``fulvetta_xbar_copy_a``
+     - none
+     - -1.094 ns, +0.069 ns
+     - 0
+     - 31
+   * - ``fulvetta_xbar_copy_c``
+     - the repairs at global route held off the nets of those gates
+     - -0.380 ns, +0.066 ns
+     - 1
+     - not counted
+   * - ``fulvetta_xbar_copy_b``
+     - synthesis and the repairs leave out the families whose largest size
+       exceeds 0.35 ns in that measure (3ed50dd)
+     - -0.371 ns, +0.067 ns
+     - 0
+     - 4
+
+The second keeps the gates out of every stage at once, where the first would
+need the same hold in both ECO stages, whose ``repair_design`` aims at 0.4 ns.
+With it the synthesized top has 37,216 cells against 37,462, placement ends at
++0.54 ns and the tree's repair at +0.167 ns of setup at ss, and the worst path
+after global route runs from ``cfg_slot_table`` to the ordering point's snoop
+address, the path class that limited release 1.0.
+
+Run ``fulvetta_xbar_copy_b`` carries on with ``make signoff`` in a clone of
+3ed50dd on the build of ``fulvetta_xbar_copy_a``, whose partition stamps were
+rewritten for the clone's path so that the partition was not rebuilt. Inside
+it the partition's sign-off gave ``SIGNOFF PASS port_agent: 28 passed``, with
+the figures of release 1.0 but for power (17.492 mW against 17.521 mW, from the
+new bench's activity).
+
+Not done
+--------
+
+* Neither level has been signed off on the repaired RTL from one ``make
+  signoff``. The detailed route of ``fulvetta_xbar_copy_b`` started at 14:21;
+  the stages after it and the top's sign-off had not run when this record was
+  written.
+* The crossings check was run on the global route database of
+  ``fulvetta_xbar_copy_b`` with a scratch copy of the sign-off configuration
+  that named that database (7 of 7 items pass, the reset pins listed as
+  "other" in ``shift``); it counts for nothing until the top's own sign-off
+  runs it on the final layout.
+* D2, D3 and C11 in the design review stay open until then. D4 and D5 rest on
+  the stage count in the specification, which no zero-delay bench can show
+  for a synchronizer that settles a cycle late.
