@@ -708,10 +708,10 @@ clears both ends together and never delivers part of a word.
 
 In these handshakes, logic of one reset domain reads the other's only through a
 ``sync_2ff``, so the asynchronous assertion of one reset reaches no load enable
-of the other.
-The one exception is the snapshot, which takes the valid and arm bits of the
-``clk`` copy straight from the ``rst_n`` domain. Each is one bit, and it has
-settled long before the ``pclk`` side reads it after two acknowledge stages.
+of the other. The one exception is the snapshot, which takes the valid and arm
+bits of the ``clk`` copy straight from the ``rst_n`` domain. Each is one bit,
+and it has settled long before the ``pclk`` side reads it after two acknowledge
+stages.
 
 The register block sends both copies in one ``pclk`` cycle. ``send`` is the AND
 of two flops that ``presetn`` clears, the pending flag and ``copy_ready``, so
@@ -755,28 +755,29 @@ taken at an edge where ``rst_n`` is asserted therefore holds either the copy in
 use before the reset or an invalid copy, and the register block loads only a
 valid one.
 
-``rst_n`` drops every injection armed before the register block has seen it.
-The register block sees the reset through ``u_copy_reset_sync``, whose input is
-the reset of the copy's ``pclk`` end. From then on it holds every send, and it
-drops any arm that it still holds or that is written until that synchronizer
-releases. Its output rises after the second or third ``pclk`` edge after
-``rst_n`` falls. An arm sent up to that third edge reaches ``u_launch_sync`` at
-the fourth edge at the latest, while the copy's ``pclk`` end is still in reset,
-because the end leaves reset only after the sixth edge after ``rst_n`` rises. The register block then sends its configuration
-without an arm, and the copy lands at most 14.25 ``pclk`` cycles after
-``rst_n`` rises.
+``rst_n`` drops every injection armed before the register block has seen it. The
+register block sees the reset through ``u_copy_reset_sync``, whose input is the
+reset of the copy's ``pclk`` end. From then on it holds every send, and it drops
+any arm that it still holds or that is written until that synchronizer releases.
+Its output rises after the second or third ``pclk`` edge after ``rst_n`` falls.
+An arm sent up to that third edge reaches ``u_launch_sync`` at the fourth edge
+at the latest, while the copy's ``pclk`` end is still in reset, because the end
+leaves reset only after the sixth edge after ``rst_n`` rises. The register block
+then sends its configuration without an arm, and the copy lands at most 14.25
+``pclk`` cycles after ``rst_n`` rises.
 
-Status snapshots are pulled by the ``pclk`` side, which asks for the next one
-as soon as the previous one has arrived. A snapshot is applied only if no copy
+Status snapshots are pulled by the ``pclk`` side, which asks for the next one as
+soon as the previous one has arrived. A snapshot is applied only if no copy
 toward ``clk`` was pending or in flight from its request to its arrival, so it
 always shows the effect of every finished copy. A write to ``ERR_STATUS``,
 ``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
 once, and the ``clk`` side clears its own copy when the next status clear copy
 lands. ``rst_n`` alone does not affect that copy. A clear clears every event
-that reaches the ``clk`` side before it lands, including one after the write. The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an
-APB write of ``ERR_INJECT`` arms an injection. Its target and kind travel in
-every copy. The error records keep the lowest port or target when several fail
-in one cycle, and the counters add every event of a cycle.
+that reaches the ``clk`` side before it lands, including one after the write.
+The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an APB write
+of ``ERR_INJECT`` arms an injection. Its target and kind travel in every copy.
+The error records keep the lowest port or target when several fail in one cycle,
+and the counters add every event of a cycle.
 
 Floorplan
 ---------
