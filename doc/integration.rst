@@ -216,10 +216,10 @@ announce their credits again. Cycles after ``rst_n`` rises are counted in rising
 ``clk`` edges, and the first edge after the rise is edge 1. The crossbar sends
 its 8 response credits in 8 consecutive cycles, the first at edge 4 at the
 earliest (edge 2 with ``test_mode`` high), so a target must count credit pulses
-from that edge and may send its own from edge 8. A target may announce up to 64 request
-credits and from 4 to 64 write-beat credits, and 28 request credits are enough
-never to limit the block. A target stores beats and their check bytes unchanged,
-so a poisoned line stays poisoned in memory.
+from that edge and may send its own from edge 8. A target may announce up to 64
+request credits and from 4 to 64 write-beat credits, and 28 request credits are
+enough never to limit the block. A target stores beats and their check bytes
+unchanged, so a poisoned line stays poisoned in memory.
 
 Clocks
 ------
