@@ -90,3 +90,4 @@ fulvetta_xbar_copy_a,0c639fa,fulvetta_xbar,global route (stopped),-1.094,-143.01
 fulvetta_xbar_copy_c,0c639fa,fulvetta_xbar,global route (scratch),-0.380,,0.066,0,not run,,"copy of copy_a's build; global_route.tcl with scratch lines (not committed) that hold repair_design and repair_timing off the output nets of 155 gates of the slow families; global route 871 s; 1 antenna net after repair"
 fulvetta_xbar_copy_b,3ed50dd,fulvetta_xbar,global route,-0.371,-23.005,0.067,0,not run,,"copy of copy_a's build (partition stamps rewritten for the clone's path, files dated back); synthesis without the slow gate families (37216 cells); placement 542 s, worst slack +0.54 ns; tree repair +0.167 ns setup; global route 938 s, 0 antenna nets, longest wire-buffer chain 4; make signoff carries on from the detailed route"
 port_agent_copy_b,3ed50dd,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside copy_b's make signoff, on copy_a's partition build: SIGNOFF PASS, 28 passed (lock N/A in the clone); power 17.492 mW (17.521 mW before, from the new bench's activity)"
+port_agent_copy_b_record,cbfe532,port_agent,sign-off (record),1.261,0,0.099,0,0,243091,"signoff run --record from the working checkout on copy_b's partition build (build linked to it, HOME set, --out build/signoff_record/port_agent): SIGNOFF PASS, 28 passed (lock passes; record N/A, the figures written); runs/signoff.csv changes only the partition's power, 17.521 to 17.4923 mW, from the new bench's activity"
