@@ -1182,7 +1182,11 @@ Testbench runs
        random stalls. Data, single ownership and the order rules are checked
        against the reference rules. Reads of a line also race its WriteBack's
        grant at offsets of 0 to 14 cycles, from both write-data slots of every
-       port
+       port. At every port five reads fill the read slots, and the targets hold
+       their lines: one response starts alone under ``rsp_ready`` low and two
+       are ready behind it, for all 30 choices of the three. Each response
+       comes whole, and one round-robin order of the reads must explain every
+       trial
    * - ``wb_order``
      - WriteBacks from two ports on consecutive grants to one target, once
        with ``wdat`` bubbles, once with one cancelled, and once with a Dirty

@@ -536,6 +536,9 @@ package tb_fulvetta_pkg;
   int target_inject_position [2] = '{-1, -1};
   bit target_hold_completions [2] = '{default: 0};
 
+  // Read lines whose responses both targets hold until the bench deletes them
+  bit target_held_lines [longint];
+
   longint target_stall_cycles [2] = '{default: 0};
   longint target_reads [2] = '{default: 0};
   longint target_writes [2] = '{default: 0};

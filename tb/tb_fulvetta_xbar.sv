@@ -1038,6 +1038,7 @@ module tb_fulvetta_xbar;
     race_one_line();
     race_writeback();
     race_writeback_grant();
+    response_order();
   endtask
 
   // Hold snp low at one port while the others read, so its queue fills
@@ -1211,6 +1212,191 @@ module tb_fulvetta_xbar;
       end
     end
     target_latency = '{4, 4};
+  endtask
+
+  // Request IDs by line and response beat IDs at one core's pins
+  int order_core = -1;
+  int order_id [longint];
+  int order_beats [$];
+
+  always @(posedge clk) begin
+    if (order_core >= 0 && rst_n) begin
+      if (core_req_valid[order_core] && core_req_ready[order_core])
+        order_id[longint'(core_req_addr[order_core][31:5])] = int'(core_req_id[order_core]);
+      if (core_rsp_valid[order_core] && core_rsp_ready[order_core])
+        order_beats.push_back(int'(core_rsp_id[order_core]));
+    end
+  end
+
+  task automatic wait_responses(int core, longint wanted, string what, int limit = 300);
+    longint start;
+    start = cycle;
+    while (responses_done[core] < wanted) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("random: core %0d %s: %0d of %0d responses in %0d cycles", core, what,
+                       responses_done[core], wanted, limit));
+    end
+  endtask
+
+  // Five reads fill a core's five read slots, and the targets hold each line
+  // until it is released. Two reads are answered first and their slots freed.
+  // Then, with rsp_ready low, the first read's response starts alone, and the
+  // pair's lines come back on both lanes at once behind it, so both are ready
+  // when it ends. Every choice of first read and pair is tried, and the beats
+  // must come as three whole responses, the first read's, then the pair's.
+  task automatic response_order_trials(int core, ref longint next_line);
+    longint lines [5];
+    longint done;
+    longint start;
+    int winner [5][5][5];
+    int first_id;
+    int pair_id [2];
+    int trials;
+    int fits;
+    string order_text;
+
+    order_core = core;
+    trials = 0;
+    for (int first = 0; first < 5; first++) begin
+      for (int lower = 0; lower < 5; lower++) begin
+        for (int upper = lower + 1; upper < 5; upper++) begin
+          if (lower == first || upper == first)
+            continue;
+
+          // Issue the five reads behind held lines
+          for (int k = 0; k < 5; k++) begin
+            lines[k] = (k == upper ? TARGET1_LINES : TARGET0_LINES) + next_line;
+            next_line++;
+            target_held_lines[lines[k]] = 1;
+            push_command(core, CMD_READ_SHARED, lines[k]);
+          end
+          start = cycle;
+          while (outstanding_reads[core] < 5) begin
+            @(posedge clk);
+            if (cycle - start > 200)
+              fail($sformatf("random: core %0d did not send five reads in 200 cycles", core));
+          end
+
+          // Answer the other two
+          done = responses_done[core];
+          for (int k = 0; k < 5; k++)
+            if (k != first && k != lower && k != upper)
+              target_held_lines.delete(lines[k]);
+          wait_responses(core, done + 2, "other two reads");
+
+          // Start the first response alone
+          response_ready_percent[core] = 0;
+          wait_cycles(2);
+          order_beats.delete();
+          first_id = order_id[lines[first]];
+          target_held_lines.delete(lines[first]);
+          start = cycle;
+          while (!(core_rsp_valid[core] && int'(core_rsp_id[core]) == first_id)) begin
+            @(posedge clk);
+            if (cycle - start > 200)
+              fail($sformatf("random: core %0d response id %0d did not start in 200 cycles", core, first_id));
+          end
+
+          // Return the pair behind it
+          target_held_lines.delete(lines[lower]);
+          target_held_lines.delete(lines[upper]);
+          start = cycle;
+          while (target_outstanding[0] > 0 || target_outstanding[1] > 0) begin
+            @(posedge clk);
+            if (cycle - start > 200)
+              fail($sformatf("random: core %0d pair of reads not returned in 200 cycles", core));
+          end
+          wait_cycles(16);
+          response_ready_percent[core] = 100;
+          wait_responses(core, done + 5, "first read and pair");
+
+          // Judge the beats
+          pair_id = '{order_id[lines[lower]], order_id[lines[upper]]};
+          if (order_beats.size() != 12) begin
+            fail($sformatf("random: core %0d took %0d beats for three responses", core, order_beats.size()));
+          end else begin
+            for (int beat = 0; beat < 12; beat++)
+              if (order_beats[beat] != order_beats[beat - beat % 4])
+                fail($sformatf("random: core %0d response id %0d interleaves response id %0d", core,
+                               order_beats[beat], order_beats[beat - beat % 4]));
+            if (order_beats[0] != first_id)
+              fail($sformatf("random: core %0d response id %0d came before id %0d, which had started", core,
+                             order_beats[0], first_id));
+            if (!((order_beats[4] == pair_id[0] && order_beats[8] == pair_id[1])
+                  || (order_beats[4] == pair_id[1] && order_beats[8] == pair_id[0])))
+              fail($sformatf("random: core %0d responses %0d and %0d after id %0d, expected ids %0d and %0d",
+                             core, order_beats[4], order_beats[8], first_id, pair_id[0], pair_id[1]));
+            winner[first][lower][upper] = order_beats[4] == pair_id[0] ? lower : upper;
+          end
+          trials++;
+
+          wait_core(core, "response order trial");
+          wait_cycles(16);
+        end
+      end
+    end
+    order_core = -1;
+
+    // The documents leave open which free slot a read takes. Each trial
+    // starts with every slot free and issues its reads in the same order, so
+    // one cyclic order of the five reads must explain every trial.
+    fits = 0;
+    order_text = "";
+    for (int second = 1; second < 5; second++)
+      for (int third = 1; third < 5; third++)
+        for (int fourth = 1; fourth < 5; fourth++)
+          for (int fifth = 1; fifth < 5; fifth++) begin
+            int order [5];
+            int position [5];
+            bit explained;
+            order = '{0, second, third, fourth, fifth};
+            if (second == third || second == fourth || second == fifth || third == fourth || third == fifth
+                || fourth == fifth)
+              continue;
+            foreach (order[k])
+              position[order[k]] = k;
+            explained = 1;
+            for (int first = 0; first < 5; first++)
+              for (int lower = 0; lower < 5; lower++)
+                for (int upper = lower + 1; upper < 5; upper++) begin
+                  int lower_distance;
+                  int upper_distance;
+                  if (lower == first || upper == first)
+                    continue;
+                  lower_distance = (position[lower] - position[first] + 5) % 5;
+                  upper_distance = (position[upper] - position[first] + 5) % 5;
+                  if (winner[first][lower][upper] != (lower_distance < upper_distance ? lower : upper))
+                    explained = 0;
+                end
+            if (explained) begin
+              fits++;
+              order_text = $sformatf("%0d %0d %0d %0d %0d", order[0], order[1], order[2], order[3], order[4]);
+            end
+          end
+    if (fits == 0)
+      fail($sformatf("random: core %0d response order in %0d trials fits no round-robin order of its read slots",
+                     core, trials));
+    else
+      note($sformatf("random: core %0d, %0d trials of three whole responses, reads round-robin in the order %s",
+                     core, trials, order_text));
+  endtask
+
+  // The order of responses that are ready together, at every port
+  task automatic response_order();
+    longint next_line;
+    note("random: responses ready together after one that started alone, every slot pair behind every slot");
+    target_latency = '{4, 4};
+    target_random_order = '{0, 0};
+    for (int c = 0; c < 4; c++) begin
+      answer_time[c] = 3;
+      answer_time_random[c] = 0;
+      snoop_ready_percent[c] = 100;
+      response_ready_percent[c] = 100;
+    end
+    next_line = 64'h4E00;
+    for (int core = 0; core < 4; core++)
+      response_order_trials(core, next_line);
   endtask
 
   // ---------------------------------------------------------------------

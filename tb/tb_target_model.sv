@@ -177,6 +177,8 @@ module tb_target_model
         continue;
       if (responses[k].write && target_hold_completions[INDEX])
         continue;
+      if (!responses[k].write && target_held_lines.exists(responses[k].line))
+        continue;
       if (response_balance < (responses[k].write ? 1 : 4)) begin
         stalled = 1;
         continue;
