@@ -56,7 +56,7 @@ bench of 94a536a unless a row says otherwise.
      - 1,996, 8, 8
 
 The top's mutants on the repaired RTL are 29 of 30 and 18 of 20 in control
-(run ``fulvetta_xbar_mutants_copy_b``), and its bench covers 100% of the lines
+(run ``fulvetta_xbar_mutants_copy_c``), and its bench covers 100% of the lines
 and 99.03% of the branches; ``runs/mutants.rst`` gives the survivors. The
 four-state simulation of the RTL passes with 30 of 30 control outputs known by
 the fourth cycle. ``make ci`` passed 12 of 12 steps on a clean clone of 94a536a.

@@ -697,4 +697,17 @@ Two new survivors came from the repair in the first run.
   is kept as a second guard on the arm. The ``ordering_point.sv:414``
   survivors are those argued above.
 
-Gate simulation was not run for these changes; the top's sign-off runs it.
+The partition's sign-off on the new bench left one survivor,
+``agent_response_send.sv:59`` with ``ahead[18]`` (``ahead[2][4]``) stuck at 0:
+after slot 3 is served with slots 2 and 4 ready, both are picked at once. The
+random traffic that had reached that case before no longer did. The ``random``
+run now ends with 30 trials a port in which a target holds read responses until
+two of them become ready in the same cycle behind a response that has started,
+and one round-robin order must explain every pair (run
+``port_agent_mutants_copy_c``, 804c6b0): the partition's mutants are 30 of 30 and
+20 of 20 again, and 29 of 30 and 19 of 20 by the top's bench alone. The top's
+figures with that bench are 29 of 30 and 18 of 20, 100% of the lines and
+99.03% of the branches (run ``fulvetta_xbar_mutants_copy_c``).
+
+Gate simulation of the top was not run for these changes; the top's sign-off
+runs it.

@@ -91,3 +91,5 @@ fulvetta_xbar_copy_c,0c639fa,fulvetta_xbar,global route (scratch),-0.380,,0.066,
 fulvetta_xbar_copy_b,3ed50dd,fulvetta_xbar,global route,-0.371,-23.005,0.067,0,not run,,"copy of copy_a's build (partition stamps rewritten for the clone's path, files dated back); synthesis without the slow gate families (37216 cells); placement 542 s, worst slack +0.54 ns; tree repair +0.167 ns setup; global route 938 s, 0 antenna nets, longest wire-buffer chain 4; make signoff carries on from the detailed route"
 port_agent_copy_b,3ed50dd,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside copy_b's make signoff, on copy_a's partition build: SIGNOFF PASS, 28 passed (lock N/A in the clone); power 17.492 mW (17.521 mW before, from the new bench's activity)"
 port_agent_copy_b_record,cbfe532,port_agent,sign-off (record),1.261,0,0.099,0,0,243091,"signoff run --record from the working checkout on copy_b's partition build (build linked to it, HOME set, --out build/signoff_record/port_agent): SIGNOFF PASS, 28 passed (lock passes; record N/A, the figures written); runs/signoff.csv changes only the partition's power, 17.521 to 17.4923 mW, from the new bench's activity"
+port_agent_mutants_copy_c,804c6b0,port_agent,bench and mutants,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,mutants with the bench of 804c6b0 (the random run gains response-order trials): 30 of 30 and 20 of 20, no survivor (agent_response_send.sv:59 ahead[18], that is ahead[2][4], now caught); by the top's bench alone 96.7% and 95.0%; before, with the bench of 3ed50dd, 29 of 30 with that survivor"
+fulvetta_xbar_mutants_copy_c,804c6b0,fulvetta_xbar,bench coverage and mutants,,,,,,,"--out build/s_mut5 and build/s_cov3: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, see runs/mutants.rst) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
