@@ -668,7 +668,7 @@ values, and the error status, counters and records, which ``presetn`` alone
 resets, keep what they had recorded. An injection armed in ``ERR_INJECT`` and
 not yet applied is dropped, and bit 0 reads as zero once the next status copy
 has arrived. This holds for every ``ERR_INJECT`` write that completes before
-``rst_n`` rises, and a write that completes at one of the first 8 rising
+``rst_n`` rises, and a write that completes at one of the first 9 rising
 ``pclk`` edges after the rise can be dropped too, so arm an injection only
 after ``CONFIG_STATUS`` bit 0 is 1 again.
 
