@@ -640,7 +640,7 @@ design,bench`` on RTL commit 6109307 with the bench of 94a536a.
      - Medium
      - The register block clears ``CONFIG_STATUS`` bit 0, holds every send
        while it sees the reset, and sends its configuration as soon as the
-       copy's ``pclk`` end leaves reset (14.25 cycles at most).
+       copy's ``pclk`` end leaves reset (15.25 cycles at most).
      - ``test=reset_clk``: a read sent in the first cycle after ``rst_n`` is
        granted at most 15.22 ``pclk`` cycles after the rise, at eight phases
      - Passed

@@ -764,7 +764,8 @@ An arm sent up to that third edge reaches ``u_launch_sync`` at the fourth edge
 at the latest, while the copy's ``pclk`` end is still in reset, because the end
 leaves reset only after the sixth edge after ``rst_n`` rises. The register block
 then sends its configuration without an arm, and the copy lands at most 14.25
-``pclk`` cycles after ``rst_n`` rises.
+``pclk`` cycles after ``rst_n`` rises, or 15.25 when the first synchronizer
+takes the rise an edge late.
 
 Status snapshots are pulled by the ``pclk`` side, which asks for the next one as
 soon as the previous one has arrived. A snapshot is applied only if no copy
