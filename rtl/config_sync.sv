@@ -255,15 +255,17 @@ module config_sync
   assign clear_valid = clear_request_clk != clear_seen;
   assign {clear_status, clear_corrected, clear_uncorrected} = clear_hold;
 
-  assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk || copy_reset;
+  assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk;
 
   // Give send from flops that presetn clears, so its assertion can only
-  // close the held words' clock gate and never opens it.
+  // close the held words' clock gate and never opens it. Hold sends while
+  // the copy's pclk end is in reset, but not the snapshots, so the reload
+  // after presetn finishes while rst_n is held.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       copy_ready <= 1'b0;
     end else begin
-      copy_ready <= !send && !copy_busy;
+      copy_ready <= !send && !copy_busy && !copy_reset;
     end
   end
 
