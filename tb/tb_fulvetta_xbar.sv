@@ -1950,6 +1950,7 @@ module tb_fulvetta_xbar;
     keep_errors_over_reset();
     single_credit_after_reset();
     test_mode_release();
+    held_reset_configuration();
   endtask
 
   // First target request and snoops of one watched read, as edge times
@@ -2487,6 +2488,316 @@ module tb_fulvetta_xbar;
     wait_status_copy();
     expect_status(32'h8, 32'h0, "reset_clk after the recovery from a failed phase");
     note($sformatf("recovered: core 1 read %s from target %0d with a clean tag entry", line_text(probe), target));
+  endtask
+
+  // Software configures the block over APB while rst_n holds the clk domain:
+  // both resets fall together, presetn alone is released, and rst_n stays
+  // low for over 200 pclk cycles while the registers are read and written.
+  // Once more with an ERR_INJECT arm written shortly before rst_n rises.
+
+  // The reload after presetn waits for one status snapshot, copied within 16
+  // pclk cycles once the presetn synchronizer has released 2 edges after the
+  // pin. The bound adds 2 edges for the load and the apb_pready flop. Every
+  // other access has no wait states.
+  localparam int RELOAD_WAIT_BOUND = 20;
+
+  // The copy lands within 16 pclk cycles of the rise, the status copy reaches
+  // the register block within 16 more, and a back-to-back poll adds up to 2.
+  localparam real CONFIG_AFTER_RISE_BOUND = 34.0;
+
+  int held_reload_wait = 0;
+  int held_later_wait = 0;
+  int held_waited_accesses = 0;
+  real held_config_cycles = 0.0;
+
+  // Append to a problem list
+  function automatic void add_problem(inout string problems, input string text);
+    problems = {problems, problems == "" ? "" : ", ", text};
+  endfunction
+
+  // Drive delay after pclk edges
+  localparam real APB_DRIVE_NS = PCLK_NS / 8.0;
+
+  // One access, started a drive delay after a pclk edge. Driven at the edge,
+  // as apb_transfer drives them, the inputs reach the design's flops at that
+  // same edge in simulation, and every access then shows one wait state, so
+  // here inputs change off the edge and apb_pready is sampled mid-cycle. The
+  // bus is left idle a drive delay after the completing edge, ready for the
+  // next call. Waiting past the reload bound ends the run, since the bus
+  // stays taken until the access completes.
+  task automatic held_transfer(bit write, logic [7:0] address, logic [31:0] wdata, string what,
+                               output logic [31:0] rdata, output bit slverr, output int waits);
+    string access_kind;
+    access_kind = "read";
+    if (write)
+      access_kind = "write";
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_penable = 1;
+    waits = 0;
+    @(negedge pclk);
+    while (!apb_pready) begin
+      waits++;
+      if (waits > RELOAD_WAIT_BOUND)
+        fail($sformatf("reset_clk: %s: an APB %s of 0x%02h waited more than %0d pclk cycles%s", what,
+                       access_kind, address, RELOAD_WAIT_BOUND, rst_n ? "" : " with rst_n low"));
+      @(negedge pclk);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // Access after the reload
+  task automatic held_access(bit write, logic [7:0] address, logic [31:0] wdata, string what,
+                             output logic [31:0] rdata, output bit slverr);
+    int waits;
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    held_transfer(write, address, wdata, what, rdata, slverr, waits);
+    apb_lock = 0;
+    held_later_wait = max_int(held_later_wait, waits);
+    if (waits > 0)
+      held_waited_accesses++;
+  endtask
+
+  // Masked register compare
+  task automatic held_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, string name,
+                             string what, output string problem);
+    logic [31:0] data;
+    bit slverr;
+    held_access(0, address, '0, what, data, slverr);
+    problem = "";
+    if (slverr)
+      problem = $sformatf("a read of %s answered pslverr", name);
+    else if ((data & mask) !== (expected & mask))
+      problem = $sformatf("%s reads 0x%08h, expected 0x%08h in bits 0x%08h", name, data, expected, mask);
+  endtask
+
+  // A read from core 2 that must reach the given target within 300 cycles.
+  // A read left unanswered is cleared by a further rst_n.
+  task automatic held_probe(longint line, int target, string what, inout string problems);
+    longint reads [2];
+    longint start;
+    reads = target_reads;
+    start = cycle;
+    push_command(2, CMD_READ_SHARED, line);
+    while (!core_idle(2) && cycle - start < 300)
+      @(posedge clk);
+    if (!core_idle(2)) begin
+      add_problem(problems, $sformatf("core 2 ReadShared %s got no response in 300 cycles", line_text(line)));
+      armed_injection_recover(target, line + 64'h40);
+      return;
+    end
+    if (target_reads[target] != reads[target] + 1 || target_last_read_line[target] != line)
+      add_problem(problems, $sformatf("%s did not reach target %0d", line_text(line), target));
+    else
+      note($sformatf("%s: %s reached target %0d in %0d cycles", what, line_text(line), target, cycle - start));
+  endtask
+
+  task automatic held_reset_phase(bit arm, logic [31:0] mask, logic [31:0] match, logic [31:0] slot_table,
+                                  longint line_in, longint line_out);
+    logic [7:0] reset_offsets [11] = '{REG_ID, REG_SLOT_TABLE, REG_WIN_MASK, REG_WIN_MATCH, REG_ERR_STATUS,
+                                       REG_IRQ_ENABLE, REG_CORR_COUNT, REG_UNCORR_COUNT, REG_DATA_ERROR,
+                                       REG_TAG_ERROR, REG_ERR_INJECT};
+    logic [31:0] reset_values [11] = '{ID_VALUE, SLOT_TABLE_RESET, 32'hF000_0000, 32'h8000_0000, 0, 0, 0, 0, 0, 0,
+                                       0};
+    string reset_names [11] = '{"ID", "SLOT_TABLE", "WIN_MASK", "WIN_MATCH", "ERR_STATUS", "IRQ_ENABLE",
+                                "CORR_COUNT", "UNCORR_COUNT", "DATA_ERROR", "TAG_ERROR", "ERR_INJECT"};
+    logic [7:0] config_offsets [3] = '{REG_SLOT_TABLE, REG_WIN_MASK, REG_WIN_MATCH};
+    string config_names [3] = '{"SLOT_TABLE", "WIN_MASK", "WIN_MATCH"};
+    logic [31:0] config_values [3];
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    int accesses;
+    realtime release_time;
+    realtime rise;
+    real status_cycles;
+    longint start;
+    string what;
+    string problem;
+    string problems;
+    string loop_problem;
+
+    what = arm ? "held rst_n with an ERR_INJECT arm" : "held rst_n";
+    config_values = '{slot_table, mask, match};
+    problems = "";
+    held_waited_accesses = 0;
+    stop_traffic();
+    wait_idle(what);
+    wait_config(what);
+
+    // Both resets together
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    presetn = 0;
+    note($sformatf("%s: rst_n and presetn asserted together", what));
+    repeat (4) @(posedge pclk);
+
+    // Release presetn, access at once
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    presetn <= 1;
+    release_time = $realtime;
+    #(APB_DRIVE_NS);
+    held_transfer(0, REG_ID, '0, what, data, slverr, waits);
+    apb_lock = 0;
+    held_reload_wait = max_int(held_reload_wait, waits);
+    note($sformatf("%s: presetn released, the first access waited %0d pclk cycles for the reload (bound %0d)",
+                   what, waits, RELOAD_WAIT_BOUND));
+    if (slverr || data !== ID_VALUE)
+      add_problem(problems, $sformatf("the first access after presetn read ID as 0x%08h", data));
+
+    // Reset values after the reload
+    for (int k = 0; k < $size(reset_offsets); k++) begin
+      held_expect(reset_offsets[k], reset_values[k], '1, reset_names[k], what, problem);
+      if (problem != "")
+        add_problem(problems, {problem, " after the reload"});
+    end
+    held_expect(REG_CONFIG_STATUS, 32'h0, 32'h1, "CONFIG_STATUS", what, problem);
+    if (problem != "")
+      add_problem(problems, {problem, " after the reload"});
+
+    // Configure during the hold
+    for (int k = 0; k < 3; k++)
+      held_access(1, config_offsets[k], config_values[k], what, data, slverr);
+    for (int k = 0; k < 3; k++) begin
+      held_expect(config_offsets[k], config_values[k], '1, config_names[k], what, problem);
+      if (problem != "")
+        add_problem(problems, {problem, " after the write"});
+    end
+    note($sformatf("%s: wrote SLOT_TABLE 0x%08h, WIN_MASK 0x%08h, WIN_MATCH 0x%08h", what, slot_table, mask,
+                   match));
+
+    // Read for at least 200 pclk cycles of the hold. CONFIG_STATUS bit 1 stays
+    // high, since rst_n holds the copy of the writes.
+    loop_problem = "";
+    accesses = 0;
+    while ($realtime - release_time < 200.0 * PCLK_NS) begin
+      held_expect(REG_CONFIG_STATUS, 32'h2, 32'h3, "CONFIG_STATUS", what, problem);
+      if (problem != "" && loop_problem == "")
+        loop_problem = $sformatf("%s %0.0f pclk cycles after presetn", problem,
+                                 ($realtime - release_time) / PCLK_NS);
+      held_expect(config_offsets[accesses % 3], config_values[accesses % 3], '1, config_names[accesses % 3], what,
+                  problem);
+      if (problem != "" && loop_problem == "")
+        loop_problem = $sformatf("%s %0.0f pclk cycles after presetn", problem,
+                                 ($realtime - release_time) / PCLK_NS);
+      accesses++;
+    end
+    if (loop_problem != "")
+      add_problem(problems, loop_problem);
+
+    // Arm a double-bit injection
+    if (arm) begin
+      held_access(1, REG_ERR_INJECT, 32'h7, what, data, slverr);
+      held_access(0, REG_ERR_INJECT, '0, what, data, slverr);
+      note($sformatf("%s: ERR_INJECT written 0x7 while rst_n is low, reads 0x%0h", what, data));
+    end
+    held_expect(REG_CONFIG_STATUS, 32'h2, 32'h3, "CONFIG_STATUS", what, problem);
+    if (problem != "")
+      add_problem(problems, {problem, " just before rst_n rose"});
+
+    // Release rst_n
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1;
+    rise = $realtime;
+    note($sformatf("%s: rst_n released %0.1f pclk cycles after presetn, %0d reads in the hold loop", what,
+                   (rise - release_time) / PCLK_NS, 2 * accesses));
+
+    // Poll CONFIG_STATUS back to back
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    do begin
+      held_transfer(0, REG_CONFIG_STATUS, '0, what, data, slverr, waits);
+      status_cycles = ($realtime - APB_DRIVE_NS - rise) / PCLK_NS;
+    end while (!data[0] && status_cycles < 100.0);
+    apb_lock = 0;
+    if (!data[0])
+      fail($sformatf("reset_clk: %s: CONFIG_STATUS bit 0 still reads 0 100 pclk cycles after rst_n rose", what));
+    held_config_cycles = status_cycles > held_config_cycles ? status_cycles : held_config_cycles;
+    note($sformatf("%s: CONFIG_STATUS bit 0 read 1 %0.2f pclk cycles after rst_n rose (bound %0.0f)", what,
+                   status_cycles, CONFIG_AFTER_RISE_BOUND));
+    if (status_cycles > CONFIG_AFTER_RISE_BOUND)
+      add_problem(problems, $sformatf("CONFIG_STATUS bit 0 read 1 only %0.2f pclk cycles after rst_n rose",
+                                      status_cycles));
+
+    // Dropped arm
+    if (arm) begin
+      start = pclk_cycle;
+      apb_read(REG_ERR_INJECT, data);
+      while (data[0] && pclk_cycle - start < 40)
+        apb_read(REG_ERR_INJECT, data);
+      if (data[0])
+        add_problem(problems, $sformatf("ERR_INJECT reads 0x%0h 40 pclk cycles after CONFIG_STATUS bit 0 rose",
+                                        data));
+      else
+        note($sformatf("%s: ERR_INJECT reads 0x%0h, the arm was dropped", what, data));
+    end
+
+    // Routing by the written window
+    window_mask = mask;
+    window_match = match;
+    alternate_mask = 32'hF000_0000;
+    alternate_match = 32'h8000_0000;
+    window_alternate = 1;
+    held_probe(line_in, 1, what, problems);
+    held_probe(line_out, 0, what, problems);
+    window_alternate = 0;
+
+    // No tag error
+    if (arm) begin
+      wait_status_copy();
+      apb_read(REG_ERR_STATUS, data);
+      if (data != 0)
+        add_problem(problems, $sformatf("ERR_STATUS reads 0x%0h after the read of target 1", data));
+      apb_read(REG_TAG_ERROR, data);
+      if (data[16])
+        add_problem(problems, $sformatf("TAG_ERROR reads 0x%05h after the read of target 1", data));
+    end
+
+    // Phase result
+    if (held_waited_accesses > 0)
+      add_problem(problems, $sformatf("%0d accesses after the reload had wait states", held_waited_accesses));
+    if (problems == "") begin
+      note($sformatf("%s: passed", what));
+    end else begin
+      note($sformatf("%s: failed: %s", what, problems));
+      fail_at_end({"reset_clk: ", what, ": ", problems});
+    end
+  endtask
+
+  task automatic held_reset_configuration();
+    note("reset_clk: APB configures the block while rst_n holds the clk domain after presetn was released");
+    held_reset_phase(0, 32'hE000_0000, 32'h6000_0000, 32'h1B1B_1B1B, 64'h300_A000, 64'h400_A000);
+    held_reset_phase(1, 32'hF000_0000, 32'h2000_0000, 32'h4E4E_4E4E, 64'h100_A000, 64'h400_A001);
+    note($sformatf("held rst_n: the reload access waited at most %0d pclk cycles (bound %0d), later accesses %0d (bound 0)",
+                   held_reload_wait, RELOAD_WAIT_BOUND, held_later_wait));
+    note($sformatf("held rst_n: CONFIG_STATUS bit 0 read 1 at most %0.2f pclk cycles after rst_n rose (bound %0.0f)",
+                   held_config_cycles, CONFIG_AFTER_RISE_BOUND));
+
+    // Configuration of the run
+    apb_write(REG_ERR_INJECT, 32'h0);
+    set_slot_table(SLOT_TABLE_RESET);
+    set_window(32'hF000_0000, 32'h4000_0000);
   endtask
 
   // ---------------------------------------------------------------------
