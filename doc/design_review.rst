@@ -7,7 +7,7 @@ step by step. Only faults that could be shown with a case are listed. Items R1
 to R13 are the findings of that review, and S1 to S5 came from a second reading
 of the plan against the requirements. The plan and the specification were fixed
 for each item. Every later change to the architecture gets the same review, and
-its items are added here (C1 to C12, K1 to K4, and D1 to D11 for the
+its items are added here (C1 to C12, K1 to K4, and D1 to D12 for the
 configuration copy repair). An item stays open until the test or run
 that covers it has passed on the design. "Passed" means that the named bench
 runs passed under ``signoff run --only lock,design,bench`` on RTL commit
@@ -567,9 +567,10 @@ changed plan (the reset tables, the crossings of the configuration copy, the
 status clear copy and the snapshot, and the port document's reset rules) was
 reviewed from the requirements and that plan alone, by working cases edge by
 edge with both resets asserted at any phase. D1 to D3 are the faults that led
-to the change, and D4 to D11 came from the review of the changed plan. "Passed"
+to the change, D4 to D11 came from the review of the changed plan, and D12 from
+reading the changed RTL. "Passed"
 means that the named bench runs passed under ``signoff run --only
-design,bench`` on RTL commit 6109307 with the bench of 94a536a.
+design,bench`` on RTL commit 8b1f8b0 with the bench of bfe1861.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +702,20 @@ design,bench`` on RTL commit 6109307 with the bench of 94a536a.
      - None in this change, which repairs the handshakes only.
      - None
      - Open
+   * - D12
+     - Software releases ``presetn`` and configures the block over APB while
+       it holds ``rst_n`` low. In 6109307 the copy's reset counted as busy for
+       the snapshots too, so no snapshot could apply, the reload after
+       ``presetn`` never ended and no APB access completed until ``rst_n``
+       rose. This was found by reading the changed RTL after the review.
+     - High
+     - The copy's reset holds the sends (``copy_ready``) but not the
+       snapshots (8b1f8b0).
+     - ``test=reset_clk``: ``presetn`` released while ``rst_n`` stays low for
+       more than 200 ``pclk`` cycles, every APB access completes (the reload's
+       in 5 cycles), and the written window is in use after the release. With
+       the ``config_sync.sv`` of 6109307 the first access never completes
+     - Passed
 
 These cases held. ``presetn`` at the send edge mixes the held words, but the
 launch flop stays in reset through the next edge, so nothing is launched.

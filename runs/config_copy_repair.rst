@@ -22,15 +22,15 @@ Bench
 -----
 
 Every figure below is from ``signoff run signoff/fulvetta_xbar.toml --only
-design,bench`` (twelve runs, 16 of 16 items), on the RTL of 6109307 with the
-bench of 94a536a unless a row says otherwise.
+design,bench`` (twelve runs, 16 of 16 items), on the RTL of 8b1f8b0 with the
+bench of bfe1861.
 
 .. list-table::
    :header-rows: 1
 
    * - Case (run)
      - RTL of ce5e681
-     - RTL of 6109307
+     - RTL of 8b1f8b0
    * - ``ERR_INJECT`` 0x5 or 0x7, ``rst_n`` 3 ``clk`` cycles long, 0 to
        80 ns after the write (``reset_clk``, 18 phases)
      - 6 phases fail (0, 3 and 8 ns): the arm survives and the read is
@@ -51,6 +51,15 @@ bench of 94a536a unless a row says otherwise.
    * - ``WIN_MATCH`` write, ``presetn`` 1 to 400 ns later (``reset_apb``)
      - not run
      - the old match at 1 and 40 ns and the new one from 80 ns, never another
+   * - ``presetn`` released while ``rst_n`` stays low for over 200 ``pclk``
+       cycles, the block configured over APB, then ``rst_n`` released
+       (``reset_clk``)
+     - not run (with the ``config_sync.sv`` of 6109307 the first access
+       never completes)
+     - the reload's access waits 5 cycles, every later one none; bit 0 of
+       ``CONFIG_STATUS`` reads 1 24.5 ``pclk`` cycles after the release and
+       the written window is in use; an arm written during the hold is
+       dropped
    * - Sustained read throughput, snoop and return latency
      - 1,996 beats per 1000 cycles, 8, 8
      - 1,996, 8, 8
@@ -129,12 +138,23 @@ With it the synthesized top has 37,216 cells against 37,462, placement ends at
 after global route runs from ``cfg_slot_table`` to the ordering point's snoop
 address, the path class that limited release 1.0.
 
-Run ``fulvetta_xbar_copy_b`` carries on with ``make signoff`` in a clone of
+Run ``fulvetta_xbar_copy_b`` carried on with ``make signoff`` in a clone of
 3ed50dd on the build of ``fulvetta_xbar_copy_a``, whose partition stamps were
 rewritten for the clone's path so that the partition was not rebuilt. Inside
 it the partition's sign-off gave ``SIGNOFF PASS port_agent: 28 passed``, with
 the figures of release 1.0 but for power (17.492 mW against 17.521 mW, from the
-new bench's activity).
+new bench's activity). Its detailed route ended with 0 violations and 5
+antenna nets for the ECO stage in 5,473 s, and the ECO stage's timing of the
+routed wires before repair read::
+
+    corner slow: setup -0.465 ns (TNS -7.110 ns), hold 0.303 ns (TNS 0.000 ns)
+    corner fast: setup 4.022 ns (TNS 0.000 ns), hold 0.027 ns (TNS 0.000 ns)
+
+The run was stopped in the ECO stage, because the RTL changed again (design
+review D12): with the copy's reset counted as busy for the snapshots, the
+reload after ``presetn`` could not end while ``rst_n`` was held, so no APB
+access completed. 8b1f8b0 holds only the sends. Run ``fulvetta_xbar_copy_d``
+is the ``make signoff`` of 8b1f8b0 in the same clone, from synthesis.
 
 Not done
 --------
