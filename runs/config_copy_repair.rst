@@ -156,18 +156,37 @@ reload after ``presetn`` could not end while ``rst_n`` was held, so no APB
 access completed. 8b1f8b0 holds only the sends. Run ``fulvetta_xbar_copy_d``
 is the ``make signoff`` of 8b1f8b0 in the same clone, from synthesis.
 
+Run ``fulvetta_xbar_copy_d`` (8b1f8b0) repeated the synthesis without the
+slow gates (37,214 cells) and reached::
+
+    after the tree and repair, slow: setup 0.157 ns, hold 0.417 ns
+    after global route, slow: setup -0.359 ns, hold 0.354 ns
+    after global route, fast: setup 4.051 ns, hold 0.068 ns
+
+with 1 antenna net left for the detailed route, which started at 16:53.
+
 Not done
 --------
 
 * Neither level has been signed off on the repaired RTL from one ``make
-  signoff``. The detailed route of ``fulvetta_xbar_copy_b`` started at 14:21;
-  the stages after it and the top's sign-off had not run when this record was
-  written.
+  signoff``. Run ``fulvetta_xbar_copy_d`` was in its detailed route when this
+  record was written; its ECO stages, the top's sign-off, the views and the
+  project's own checks had not run. Its ``make signoff`` carries on from the
+  stage that was running, since every stage reruns only when its inputs'
+  content changes.
+* The partition's layout was not rebuilt for the repair: runs
+  ``fulvetta_xbar_copy_b`` and ``_copy_d`` use the partition build of run
+  ``fulvetta_xbar_copy_a``, whose stages repeat release 1.0's.
 * The crossings check was run on the global route database of
   ``fulvetta_xbar_copy_b`` with a scratch copy of the sign-off configuration
   that named that database (7 of 7 items pass, the reset pins listed as
-  "other" in ``shift``); it counts for nothing until the top's own sign-off
-  runs it on the final layout.
-* D2, D3 and C11 in the design review stay open until then. D4 and D5 rest on
-  the stage count in the specification, which no zero-delay bench can show
-  for a synchronizer that settles a cycle late.
+  "other" in ``shift``), and gate simulation (24 of 24) on the synthesized and
+  globally routed netlists of that run in the same way. Neither counts until
+  the top's own sign-off runs them on the final layout.
+* D2, D3 and C11 in the design review stay open until then. D4 rests on the
+  stage count in the specification for a synchronizer that settles a cycle
+  late, which no zero-delay bench can show.
+* The bench's APB driver changes its inputs on the ``pclk`` edge itself, so
+  in simulation every access it makes shows one wait state; the ``reset_clk``
+  check of APB accesses while ``rst_n`` is held drives its own accesses 5 ns
+  after the edge. The older checks were left as they are.

@@ -88,8 +88,10 @@ fulvetta_xbar_mutants_copy_b,6109307,fulvetta_xbar,bench coverage and mutants,,,
 port_agent_copy_a,0c639fa,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a clone of 0c639fa with an empty build folder (HOME set); partition to views 1859 s of stages; its sign-off inside make signoff: SIGNOFF FAIL, 27 passed; gatesim failed in reset_apb from seed3 on both netlists (the bench's presetn counting sweep left one cycle undecided; fixed in the bench at 94a536a)"
 fulvetta_xbar_copy_a,0c639fa,fulvetta_xbar,global route (stopped),-1.094,-143.012,0.069,0,not run,,"the same make signoff; synthesis with the repaired RTL, placement 485 s, tree and repair 140 s; global route stopped at its gate (setup -1.094 ns at ss against -0.60 ns): the ordering point's busy vector through 31 clkbuf_1 in a row behind an a2111oi_4, 2150 wire buffers in chains up to 31 long; record runs/config_copy_repair.rst"
 fulvetta_xbar_copy_c,0c639fa,fulvetta_xbar,global route (scratch),-0.380,,0.066,0,not run,,"copy of copy_a's build; global_route.tcl with scratch lines (not committed) that hold repair_design and repair_timing off the output nets of 155 gates of the slow families; global route 871 s; 1 antenna net after repair"
-fulvetta_xbar_copy_b,3ed50dd,fulvetta_xbar,global route,-0.371,-23.005,0.067,0,not run,,"copy of copy_a's build (partition stamps rewritten for the clone's path, files dated back); synthesis without the slow gate families (37216 cells); placement 542 s, worst slack +0.54 ns; tree repair +0.167 ns setup; global route 938 s, 0 antenna nets, longest wire-buffer chain 4; make signoff carries on from the detailed route"
+fulvetta_xbar_copy_b,3ed50dd,fulvetta_xbar,ECO (stopped),-0.465,-7.110,0.027,0,0,,"copy of copy_a's build (partition stamps rewritten for the clone's path, files dated back); synthesis without the slow gate families (37216 cells); placement 542 s, worst slack +0.54 ns; tree repair +0.167 ns setup; global route 938 s, -0.371 ns setup at ss, +0.067 ns hold at ff, 0 antenna nets, longest wire-buffer chain 4; detailed route 5473 s, 0 violations, 5 antenna nets; routed wires before the ECO's repair -0.465 ns setup at ss and +0.027 ns hold at ff (the figures of this row); stopped in the ECO stage because the RTL changed (8b1f8b0, design review D12)"
 port_agent_copy_b,3ed50dd,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside copy_b's make signoff, on copy_a's partition build: SIGNOFF PASS, 28 passed (lock N/A in the clone); power 17.492 mW (17.521 mW before, from the new bench's activity)"
 port_agent_copy_b_record,cbfe532,port_agent,sign-off (record),1.261,0,0.099,0,0,243091,"signoff run --record from the working checkout on copy_b's partition build (build linked to it, HOME set, --out build/signoff_record/port_agent): SIGNOFF PASS, 28 passed (lock passes; record N/A, the figures written); runs/signoff.csv changes only the partition's power, 17.521 to 17.4923 mW, from the new bench's activity"
 port_agent_mutants_copy_c,804c6b0,port_agent,bench and mutants,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,mutants with the bench of 804c6b0 (the random run gains response-order trials): 30 of 30 and 20 of 20, no survivor (agent_response_send.sv:59 ahead[18], that is ahead[2][4], now caught); by the top's bench alone 96.7% and 95.0%; before, with the bench of 3ed50dd, 29 of 30 with that survivor"
 fulvetta_xbar_mutants_copy_c,804c6b0,fulvetta_xbar,bench coverage and mutants,,,,,,,"--out build/s_mut5 and build/s_cov3: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, see runs/mutants.rst) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
+fulvetta_xbar_mutants_copy_d,bfe1861,fulvetta_xbar,bench coverage and mutants,,,,,,,"RTL of 8b1f8b0 with the bench of bfe1861, --out build/s_mut6 and build/s_cov4: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
+fulvetta_xbar_copy_d,8b1f8b0,fulvetta_xbar,detailed route (running),-0.359,,0.068,0,not run,,"make signoff of 8b1f8b0 in the clone of copy_b, from synthesis (37214 cells): placement 741 s, worst slack +0.37 ns; tree repair +0.157 ns setup; global route 1268 s, -0.359 ns setup at ss, +0.068 ns hold at ff, 1 antenna net (the figures of this row); the detailed route started at 16:53 and was still running when this row was written"
