@@ -163,14 +163,16 @@ slow gates (37,214 cells) and reached::
     after global route, slow: setup -0.359 ns, hold 0.354 ns
     after global route, fast: setup 4.051 ns, hold 0.068 ns
 
-with 1 antenna net left for the detailed route, which started at 16:53.
+with 1 antenna net left for the detailed route, which started at 16:53 and
+reached 0 violations at about 17:50, ahead of its antenna rounds.
 
 Not done
 --------
 
 * Neither level has been signed off on the repaired RTL from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_d`` was in its detailed route when this
-  record was written; its ECO stages, the top's sign-off, the views and the
+  signoff``. Run ``fulvetta_xbar_copy_d`` was in the antenna rounds of its
+  detailed route when this record was written, so its routed database was not
+  yet written; its ECO stages, the top's sign-off, the views and the
   project's own checks had not run. Its ``make signoff`` carries on from the
   stage that was running, since every stage reruns only when its inputs'
   content changes.

@@ -94,4 +94,4 @@ port_agent_copy_b_record,cbfe532,port_agent,sign-off (record),1.261,0,0.099,0,0,
 port_agent_mutants_copy_c,804c6b0,port_agent,bench and mutants,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,mutants with the bench of 804c6b0 (the random run gains response-order trials): 30 of 30 and 20 of 20, no survivor (agent_response_send.sv:59 ahead[18], that is ahead[2][4], now caught); by the top's bench alone 96.7% and 95.0%; before, with the bench of 3ed50dd, 29 of 30 with that survivor"
 fulvetta_xbar_mutants_copy_c,804c6b0,fulvetta_xbar,bench coverage and mutants,,,,,,,"--out build/s_mut5 and build/s_cov3: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, see runs/mutants.rst) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
 fulvetta_xbar_mutants_copy_d,bfe1861,fulvetta_xbar,bench coverage and mutants,,,,,,,"RTL of 8b1f8b0 with the bench of bfe1861, --out build/s_mut6 and build/s_cov4: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
-fulvetta_xbar_copy_d,8b1f8b0,fulvetta_xbar,detailed route (running),-0.359,,0.068,0,not run,,"make signoff of 8b1f8b0 in the clone of copy_b, from synthesis (37214 cells): placement 741 s, worst slack +0.37 ns; tree repair +0.157 ns setup; global route 1268 s, -0.359 ns setup at ss, +0.068 ns hold at ff, 1 antenna net (the figures of this row); the detailed route started at 16:53 and was still running when this row was written"
+fulvetta_xbar_copy_d,8b1f8b0,fulvetta_xbar,detailed route (running),-0.359,,0.068,0,not run,,"make signoff of 8b1f8b0 in the clone of copy_b, from synthesis (37214 cells): placement 741 s, worst slack +0.37 ns; tree repair +0.157 ns setup; global route 1268 s, -0.359 ns setup at ss, +0.068 ns hold at ff, 1 antenna net (the figures of this row); the detailed route started at 16:53, reached 0 violations at about 17:50 and was in its antenna rounds, its database not yet written, when this row was written"
