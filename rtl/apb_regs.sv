@@ -76,6 +76,8 @@ module apb_regs
   logic              inject_write;
   logic              send_pending;
   logic              send_pending_next;
+  logic              copy_reset_seen;
+  logic              copy_reset_end;
   logic              reloading;
   logic              snapshot_current;
   logic              snapshot_apply;
@@ -103,7 +105,8 @@ module apb_regs
       ADDR_SLOT_TABLE: read_value = slot_table;
       ADDR_WIN_MASK: read_value = {win_mask, 5'd0};
       ADDR_WIN_MATCH: read_value = {win_match, 5'd0};
-      ADDR_CONFIG_STATUS: read_value = {30'd0, send_pending || copy_busy, cfg_held};
+      ADDR_CONFIG_STATUS: read_value = {30'd0, send_pending || copy_busy || copy_reset || copy_reset_seen,
+                                        cfg_held};
       ADDR_ERR_STATUS: read_value = {28'd0, status_view};
       ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
       ADDR_CORR_COUNT: read_value = {16'd0, corrected_view};
@@ -145,18 +148,24 @@ module apb_regs
   assign snapshot_apply = snapshot_valid && snapshot_current;
 
   // start a copy when the last one has landed
-  // After rst_n, send the configuration as soon as the copy's pclk end
-  // leaves reset, rather than wait for a snapshot to show it invalid.
+  // While the copy's pclk end is in reset, a send copies only the status
+  // clears, so an invalid snapshot starts no send then. When the end leaves
+  // reset, send the configuration at once rather than wait for a snapshot
+  // to show it invalid.
   assign send = send_pending && copy_ready;
+  assign copy_reset_end = copy_reset_seen && !copy_reset;
   assign send_pending_next = copy_write || (send_pending && !send)
-                             || (snapshot_apply && !snapshot_cfg_valid) || (copy_reset && !reloading);
+                             || (snapshot_apply && !snapshot_cfg_valid && !copy_reset)
+                             || (copy_reset_end && !reloading);
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       send_pending <= 1'b0;
       snapshot_current <= 1'b1;
+      copy_reset_seen <= 1'b0;
     end else begin
       send_pending <= send_pending_next;
+      copy_reset_seen <= copy_reset;
       snapshot_current <= (snapshot_valid || snapshot_current) && !send_pending && !send_pending_next
                           && !copy_busy;
     end

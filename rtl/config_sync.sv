@@ -258,14 +258,14 @@ module config_sync
   assign copy_busy = launch_wait != '0 || copy_pending_pclk || clear_request != clear_ack_pclk;
 
   // Give send from flops that presetn clears, so its assertion can only
-  // close the held words' clock gate and never opens it. Hold sends while
-  // the copy's pclk end is in reset, but not the snapshots, so the reload
-  // after presetn finishes while rst_n is held.
+  // close the held words' clock gate and never opens it. The copy's reset
+  // does not hold a send: the copy's pclk end drops the launch while it is in
+  // reset, and the status clear copy goes on.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       copy_ready <= 1'b0;
     end else begin
-      copy_ready <= !send && !copy_busy && !copy_reset;
+      copy_ready <= !send && !copy_busy;
     end
   end
 
