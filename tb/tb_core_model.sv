@@ -572,7 +572,8 @@ module tb_core_model
   function automatic void clear_all();
     if (outstanding.size() > 0)
       lost_requests[INDEX] += outstanding.size();
-    cache.delete();
+    if (!keep_lines_over_reset[INDEX])
+      cache.delete();
     wbuf.delete();
     outstanding.delete();
     line_busy.delete();
@@ -622,6 +623,15 @@ module tb_core_model
 
     if (!rst_n) begin
       clear_all();
+
+      // Publish kept lines at every reset edge, because the bench takes
+      // memory as the latest copy at the first one
+      if (keep_lines_over_reset[INDEX])
+        foreach (cache[kept]) begin
+          if (cache[kept].state == STATE_M || cache[kept].state == STATE_O)
+            latest_value[kept] = cache[kept].data;
+          mirror_set(kept, INDEX, cache[kept].state);
+        end
       req_valid <= 0;
       wdat_valid <= 0;
       snp_ready <= 0;

@@ -454,6 +454,9 @@ package tb_fulvetta_pkg;
   int writeback_delay_max [4] = '{default: 0};
   bit hold_writebacks [4] = '{default: 0};
 
+  // Keep a core's cached lines over rst_n, as a core outside that reset does
+  bit keep_lines_over_reset [4] = '{default: 0};
+
   // WriteBack lines whose beats a core may still start, or -1 for no limit
   int wdat_lines_allowed [4] = '{-1, -1, -1, -1};
 

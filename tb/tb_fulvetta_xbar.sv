@@ -1951,6 +1951,9 @@ module tb_fulvetta_xbar;
     single_credit_after_reset();
     test_mode_release();
     held_reset_configuration();
+    status_during_reset();
+    clear_during_reset();
+    copy_after_late_writes();
   endtask
 
   // First target request and snoops of one watched read, as edge times
@@ -2798,6 +2801,418 @@ module tb_fulvetta_xbar;
     apb_write(REG_ERR_INJECT, 32'h0);
     set_slot_table(SLOT_TABLE_RESET);
     set_window(32'hF000_0000, 32'h4000_0000);
+  endtask
+
+  // Wait for a core's next write beats to be taken
+  task automatic wait_write_beats(int core, int count, string what);
+    longint start;
+    int beats;
+    start = cycle;
+    beats = 0;
+    while (beats < count) begin
+      @(posedge clk);
+      if (core_wdat_valid[core] && core_wdat_ready[core])
+        beats++;
+      if (cycle - start > 500)
+        fail($sformatf("reset_clk: %s: core %0d sent %0d of %0d write beats in 500 cycles", what, core, beats,
+                       count));
+    end
+  endtask
+
+  // Clear ERR_STATUS and CORR_COUNT with rst_n high and wait for the clear to land
+  task automatic clear_error_counts(string what);
+    logic [31:0] status;
+    logic [31:0] count;
+    apb_write(REG_ERR_STATUS, 32'hF);
+    apb_write(REG_CORR_COUNT, 0);
+    wait_status_copy();
+    apb_read(REG_ERR_STATUS, status);
+    apb_read(REG_CORR_COUNT, count);
+    if (status != 0 || count != 0)
+      fail($sformatf("reset_clk: %s: ERR_STATUS 0x%0h and CORR_COUNT %0d after the clear", what, status, count));
+  endtask
+
+  // The snapshot and its clk end are in the presetn domain, so status
+  // recorded just before rst_n alone must reach the register block during
+  // the reset. Core 0 writes back a line with one flipped bit in each beat,
+  // and rst_n falls 1 to 12 clk cycles after the last beat is taken, for 60
+  // pclk cycles. Events still queued in the agent at the fall are lost, so
+  // the count may lie anywhere from 1 to 4, but the reads 24 pclk cycles
+  // after the fall must equal those 60 pclk cycles after the rise.
+  localparam real STATUS_READ_CYCLES = 24.0;
+
+  // The clk side counts its last event within 3 clk cycles of the fall, the
+  // snapshot brings it over within 16 pclk cycles, and a back-to-back poll
+  // completes up to 2 pclk cycles after it is there.
+  localparam real STATUS_MATCH_BOUND = 19.0;
+
+  task automatic status_during_reset();
+    longint line;
+    logic [31:0] during_status;
+    logic [31:0] during_count;
+    logic [31:0] after_status;
+    logic [31:0] after_count;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    real poll_cycles [$];
+    logic [31:0] poll_values [$];
+    realtime fall;
+    real during_cycles;
+    real match_cycles;
+    real miss_cycles;
+    real worst_match;
+    int lowest;
+    int highest;
+    int matched;
+    string what;
+    string problems;
+    string failures;
+    note("reset_clk: status recorded just before rst_n alone reads back during the reset as after it");
+    stop_traffic();
+    wait_idle("status during rst_n set-up");
+    worst_match = 0;
+    lowest = 5;
+    highest = 0;
+    matched = 0;
+    failures = "";
+    for (int delay = 1; delay <= 12; delay++) begin
+      what = $sformatf("rst_n %0d clk cycles after the last beat", delay);
+      wait_config(what);
+      clear_error_counts(what);
+
+      // Four corrected beats from core 0
+      line = TARGET0_LINES + 64'h3800 + longint'(delay);
+      push_command(0, CMD_WRITE, line);
+      wait_idle(what);
+      wdat_inject_count[0] = 4;
+      wdat_inject_bits[0] = 1;
+      push_command(0, CMD_EVICT, line);
+      wait_write_beats(0, 4, what);
+      if (wdat_inject_count[0] != 0)
+        fail($sformatf("reset_clk: %s: %0d write beats went out without a flipped bit", what,
+                       wdat_inject_count[0]));
+
+      repeat (delay) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      fall = $realtime;
+
+      // Poll CORR_COUNT back to back until the reads at 24 pclk cycles
+      poll_cycles.delete();
+      poll_values.delete();
+      while (apb_lock)
+        @(posedge pclk);
+      apb_lock = 1;
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      while ($realtime + 3.0 * PCLK_NS < fall + STATUS_READ_CYCLES * PCLK_NS) begin
+        held_transfer(0, REG_CORR_COUNT, '0, what, data, slverr, waits);
+        poll_cycles.push_back(($realtime - APB_DRIVE_NS - fall) / PCLK_NS);
+        poll_values.push_back(data);
+      end
+      apb_lock = 0;
+      while ($realtime + PCLK_NS < fall + STATUS_READ_CYCLES * PCLK_NS)
+        @(posedge pclk);
+      apb_read(REG_CORR_COUNT, during_count);
+      during_cycles = ($realtime - fall) / PCLK_NS;
+      apb_read(REG_ERR_STATUS, during_status);
+
+      // Release after 60 pclk cycles, read again 60 pclk cycles later
+      while ($realtime < fall + 60.0 * PCLK_NS)
+        @(posedge clk);
+      #(period_ns * 0.5);
+      rst_n = 1;
+      repeat (60) @(posedge pclk);
+      apb_read(REG_CORR_COUNT, after_count);
+      apb_read(REG_ERR_STATUS, after_status);
+
+      // Find the first poll from which CORR_COUNT reads its final value
+      match_cycles = -1;
+      miss_cycles = 0;
+      if (during_count == after_count) begin
+        match_cycles = during_cycles;
+        for (int k = poll_values.size() - 1; k >= 0; k--) begin
+          if (poll_values[k] != after_count) begin
+            miss_cycles = poll_cycles[k];
+            break;
+          end
+          match_cycles = poll_cycles[k];
+        end
+        matched++;
+        if (match_cycles > worst_match)
+          worst_match = match_cycles;
+      end
+
+      problems = "";
+      if (during_count != after_count)
+        add_problem(problems, $sformatf("CORR_COUNT reads %0d during the reset and %0d after it", during_count,
+                                        after_count));
+      if (during_status != after_status)
+        add_problem(problems, $sformatf("ERR_STATUS reads 0x%0h during the reset and 0x%0h after it",
+                                        during_status, after_status));
+      if (after_status != 32'h1)
+        add_problem(problems, $sformatf("ERR_STATUS reads 0x%0h after the reset", after_status));
+      if (during_count == after_count && match_cycles > STATUS_MATCH_BOUND)
+        add_problem(problems, $sformatf("CORR_COUNT first read %0d only %0.2f pclk cycles after the fall",
+                                        after_count, match_cycles));
+      if (after_count < 1 || after_count > 4)
+        add_problem(problems, $sformatf("CORR_COUNT reads %0d after four corrected beats", after_count));
+      if (after_count >= 1 && after_count <= 4) begin
+        lowest = min_int(lowest, int'(after_count));
+        highest = max_int(highest, int'(after_count));
+      end
+      if (match_cycles >= 0)
+        note($sformatf("%s: CORR_COUNT %0d, ERR_STATUS 0x%0h, final value first read %0.2f pclk cycles %s", what,
+                       after_count, after_status, match_cycles,
+                       $sformatf("after the fall, last other value %0.2f", miss_cycles)));
+      if (problems != "") begin
+        note($sformatf("%s: failed: %s", what, problems));
+        failures = {failures, failures == "" ? "" : "; ", what, ": ", problems};
+      end
+    end
+    note($sformatf("status during rst_n: %0d of 12 trials read the final values at %0.0f pclk cycles, %s", matched,
+                   STATUS_READ_CYCLES, $sformatf("CORR_COUNT from %0d to %0d", lowest, highest)));
+    note($sformatf("status during rst_n: the final CORR_COUNT was read at most %0.2f pclk cycles after the fall %s",
+                   worst_match, $sformatf("(bound %0.0f)", STATUS_MATCH_BOUND)));
+    if (failures != "")
+      fail_at_end({"reset_clk: status recorded before rst_n did not read back during it; ", failures});
+  endtask
+
+  // A status clear written while rst_n holds the clk domain travels on the
+  // status clear copy, which goes on during the reset and must land before
+  // the release. Core 1 keeps a Modified line over the reset and writes it
+  // back from the 10th clk edge after the rise, with one flipped bit in
+  // each beat. The agent takes the beats before the configuration copy
+  // allows any grant, so a clear still held back at the release erases them.
+  task automatic clear_during_reset();
+    longint line;
+    logic [31:0] status;
+    logic [31:0] count;
+    realtime fall;
+    realtime rise;
+    real cleared;
+    longint rise_cycle;
+    int delay_max;
+    string what;
+    string problems;
+    what = "status clear in rst_n";
+    note("reset_clk: a status clear written during rst_n does not erase corrected beats after the release");
+    stop_traffic();
+    wait_idle(what);
+    wait_config(what);
+    clear_error_counts(what);
+    problems = "";
+
+    // Record one corrected beat
+    line = TARGET0_LINES + 64'h3820;
+    push_command(0, CMD_WRITE, line);
+    wait_idle(what);
+    wdat_inject_count[0] = 1;
+    wdat_inject_bits[0] = 1;
+    push_command(0, CMD_EVICT, line);
+    wait_idle(what);
+    wait_status_copy();
+    apb_read(REG_ERR_STATUS, status);
+    apb_read(REG_CORR_COUNT, count);
+    if (status != 32'h1 || count != 1)
+      fail($sformatf("reset_clk: %s: ERR_STATUS 0x%0h and CORR_COUNT %0d after one corrected beat", what, status,
+                     count));
+
+    // Own a line in core 1 and keep it over the reset
+    line = TARGET0_LINES + 64'h3821;
+    push_command(1, CMD_WRITE, line);
+    wait_idle(what);
+    keep_lines_over_reset[1] = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    fall = $realtime;
+
+    // Clear 20 pclk cycles after the fall
+    while ($realtime + PCLK_NS < fall + 20.0 * PCLK_NS)
+      @(posedge pclk);
+    apb_write(REG_ERR_STATUS, 32'hF);
+    apb_write(REG_CORR_COUNT, 0);
+    cleared = ($realtime - fall) / PCLK_NS;
+    apb_read(REG_ERR_STATUS, status);
+    apb_read(REG_CORR_COUNT, count);
+    note($sformatf("%s: cleared %0.1f pclk cycles after the fall, then ERR_STATUS 0x%0h, CORR_COUNT %0d", what,
+                   cleared, status, count));
+    if (status != 0 || count != 0)
+      add_problem(problems, $sformatf("ERR_STATUS 0x%0h and CORR_COUNT %0d right after the clear", status, count));
+
+    // Release after 100 pclk cycles
+    while ($realtime < fall + 100.0 * PCLK_NS)
+      @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1;
+    rise = $realtime;
+    rise_cycle = cycle;
+    keep_lines_over_reset[1] = 0;
+
+    // Write the line back from the 10th edge
+    delay_max = writeback_delay_max[1];
+    writeback_delay_max[1] = 0;
+    wdat_inject_count[1] = 4;
+    wdat_inject_bits[1] = 1;
+    repeat (9) @(posedge clk);
+    push_command(1, CMD_EVICT, line);
+    wait_write_beats(1, 4, what);
+    note($sformatf("%s: core 1 sent its last write beat %0d clk cycles (%0.2f pclk cycles) after the rise", what,
+                   cycle - rise_cycle, ($realtime - rise) / PCLK_NS));
+    wait_core(1, what);
+    writeback_delay_max[1] = delay_max;
+    if (wdat_inject_count[1] != 0)
+      fail($sformatf("reset_clk: %s: core 1 sent %0d write beats fewer than four with a flipped bit", what,
+                     wdat_inject_count[1]));
+
+    repeat (80) @(posedge pclk);
+    apb_read(REG_CORR_COUNT, count);
+    apb_read(REG_ERR_STATUS, status);
+    note($sformatf("%s: CORR_COUNT %0d and ERR_STATUS 0x%0h 80 pclk cycles after the WriteBack", what, count,
+                   status));
+    if (count != 4 || status != 32'h1)
+      add_problem(problems, $sformatf("CORR_COUNT %0d and ERR_STATUS 0x%0h after four corrected beats", count,
+                                      status));
+    if (problems == "") begin
+      note($sformatf("%s: passed", what));
+    end else begin
+      note($sformatf("%s: failed: %s", what, problems));
+      fail_at_end({"reset_clk: ", what, ": ", problems});
+    end
+  endtask
+
+  // Time the configuration copy after rst_n when software writes in the
+  // last 12 pclk cycles of the reset, with edges counted as in
+  // copy_after_reset_bound. A send at edge S holds copy_ready low until
+  // S+6, also when the copy's pclk end drops its launch, so a write that
+  // waits behind it is sent at S+7. Two writes back to back are sent 1 and
+  // 6 edges after the second completes, and no write before the rise is
+  // sent later than edge 7. A send at edge 5 or earlier is dropped, but it
+  // moves the configuration send from edge 10 to edge 12, so the copy lands
+  // 16.25 pclk cycles after the rise at the latest, against 14.25 with a
+  // quiet APB.
+  localparam real LATE_WRITE_LANDING = 16.25;
+
+  // A send at edge 6 or 7 is taken as a copy of the current configuration
+  // and lands earlier, but the configuration send then waits for it until
+  // edge 17. That copy lands by 21.25 pclk cycles, and CONFIG_STATUS adds
+  // the status copy and the poll as in CONFIG_AFTER_RISE_BOUND.
+  localparam real LATE_WRITE_CONFIG_BOUND = 21.25 + 16.0 + 2.0;
+
+  task automatic copy_after_late_writes();
+    int delays [17] = '{6, 13, 21, 29, 37, 41, 43, 46, 57, 70, 85, 105, 145, 205, 285, 365, 445};
+    string kinds [2] = '{"SLOT_TABLE", "ERR_STATUS and CORR_COUNT"};
+    longint line;
+    int core;
+    int target;
+    int index;
+    int waits;
+    bit slverr;
+    logic [31:0] data;
+    realtime written;
+    realtime rise;
+    real rise_phase;
+    real bound_ns;
+    real grant_ns;
+    real status_cycles;
+    real worst_grant [2];
+    real worst_status [2];
+    int worst_delay [2];
+    string what;
+    string failures;
+    note("reset_clk: configuration copy after rst_n with APB writes in the last 12 pclk cycles of the reset");
+    stop_traffic();
+    wait_idle("late writes set-up");
+    bound_ns = LATE_WRITE_LANDING * PCLK_NS + 8.0 * period_ns;
+    worst_grant = '{0.0, 0.0};
+    worst_status = '{0.0, 0.0};
+    worst_delay = '{0, 0};
+    failures = "";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < $size(delays); k++) begin
+        index = kind * 32 + k;
+        target = index % 2;
+        core = index % 4;
+        line = (target == 0 ? TARGET0_LINES : 64'h200_0000) + 64'h3900 + longint'(index);
+        what = $sformatf("%s written %0d ns before the rise", kinds[kind], delays[k]);
+        wait_config(what);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 0;
+        repeat (20) @(posedge pclk);
+
+        // Write back to back, then release at the delay after the last one
+        while (apb_lock)
+          @(posedge pclk);
+        apb_lock = 1;
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        if (kind == 0) begin
+          held_transfer(1, REG_SLOT_TABLE, SLOT_TABLE_RESET, what, data, slverr, waits);
+        end else begin
+          held_transfer(1, REG_ERR_STATUS, 32'hF, what, data, slverr, waits);
+          held_transfer(1, REG_CORR_COUNT, 0, what, data, slverr, waits);
+        end
+        written = $realtime - APB_DRIVE_NS;
+        #(written + real'(delays[k]) - $realtime);
+        grant_watch_line = line;
+        grant_request_time = -1;
+        grant_snoop_time = '{-1, -1, -1, -1};
+        push_command(core, CMD_READ_SHARED, line);
+        rst_n = 1;
+        rise = $realtime;
+        rise_phase = rise - last_pclk_rise;
+
+        // Poll CONFIG_STATUS back to back
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        do begin
+          held_transfer(0, REG_CONFIG_STATUS, '0, what, data, slverr, waits);
+          status_cycles = ($realtime - APB_DRIVE_NS - rise) / PCLK_NS;
+        end while (!data[0] && status_cycles < 100.0);
+        apb_lock = 0;
+        wait_core(core, what);
+        grant_watch_line = -1;
+
+        // Take the later of the target request and the last snoop
+        grant_ns = grant_request_time - rise;
+        for (int c = 0; c < 4; c++)
+          if (c != core && grant_snoop_time[c] - rise > grant_ns)
+            grant_ns = grant_snoop_time[c] - rise;
+        if (grant_request_time < 0 || !data[0]) begin
+          failures = {failures, failures == "" ? "" : "; ",
+                      $sformatf("%s: no grant or no CONFIG_STATUS bit 0", what)};
+          continue;
+        end
+        note($sformatf("%s: rise %0.2f ns after a pclk edge, grant %0.2f ns (%0.2f pclk cycles), %s", what,
+                       rise_phase, grant_ns, grant_ns / PCLK_NS,
+                       $sformatf("CONFIG_STATUS bit 0 read 1 at %0.2f pclk cycles", status_cycles)));
+        if (grant_ns > bound_ns)
+          failures = {failures, failures == "" ? "" : "; ",
+                      $sformatf("%s: granted %0.2f ns after the rise, bound %0.2f ns", what, grant_ns, bound_ns)};
+        if (status_cycles > LATE_WRITE_CONFIG_BOUND)
+          failures = {failures, failures == "" ? "" : "; ",
+                      $sformatf("%s: CONFIG_STATUS bit 0 read 1 only %0.2f pclk cycles after the rise", what,
+                                status_cycles)};
+        if (grant_ns > worst_grant[kind]) begin
+          worst_grant[kind] = grant_ns;
+          worst_delay[kind] = delays[k];
+        end
+        if (status_cycles > worst_status[kind])
+          worst_status[kind] = status_cycles;
+      end
+    end
+    for (int kind = 0; kind < 2; kind++)
+      note($sformatf("late %s writes: latest grant %0.2f ns (%0.2f pclk cycles) after the rise, written %0d ns %s",
+                     kinds[kind], worst_grant[kind], worst_grant[kind] / PCLK_NS, worst_delay[kind],
+                     $sformatf("before it, CONFIG_STATUS bit 0 at most %0.2f pclk cycles", worst_status[kind])));
+    note($sformatf("late writes: bounds %0.2f ns for the grant (%0.2f pclk cycles and the request path), %s",
+                   bound_ns, LATE_WRITE_LANDING, $sformatf("%0.2f pclk cycles for CONFIG_STATUS bit 0",
+                                                           LATE_WRITE_CONFIG_BOUND)));
+    if (failures != "")
+      fail_at_end({"reset_clk: late writes in rst_n: ", failures});
   endtask
 
   // ---------------------------------------------------------------------
