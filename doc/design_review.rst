@@ -7,7 +7,7 @@ step by step. Only faults that could be shown with a case are listed. Items R1
 to R13 are the findings of that review, and S1 to S5 came from a second reading
 of the plan against the requirements. The plan and the specification were fixed
 for each item. Every later change to the architecture gets the same review, and
-its items are added here (C1 to C12, K1 to K4, and D1 to D12 for the
+its items are added here (C1 to C12, K1 to K4, and D1 to D17 for the
 configuration copy repair). An item stays open until the test or run
 that covers it has passed on the design. "Passed" means that the named bench
 runs passed under ``signoff run --only lock,design,bench`` on RTL commit
@@ -568,9 +568,13 @@ status clear copy and the snapshot, and the port document's reset rules) was
 reviewed from the requirements and that plan alone, by working cases edge by
 edge with both resets asserted at any phase. D1 to D3 are the faults that led
 to the change, D4 to D11 came from the review of the changed plan, and D12 from
-reading the changed RTL. "Passed"
-means that the named bench runs passed under ``signoff run --only
-design,bench`` on RTL commit 8b1f8b0 with the bench of bfe1861.
+reading the changed RTL. D13 is the fault that led to a second change
+(215909d), after which neither ``rst_n`` nor the copy's reset holds the status
+snapshot or the status clear copy, and D14 to D17 came from the review of the
+plan as changed for it, which again started from the requirements and the
+changed plan alone. "Passed" means that the named bench runs passed under
+``signoff run --only design,bench`` on RTL commit 215909d with the bench of
+8862db1.
 
 .. list-table::
    :header-rows: 1
@@ -639,9 +643,10 @@ design,bench`` on RTL commit 8b1f8b0 with the bench of bfe1861.
        the reset was dropped, and the copy landed about 19 ``pclk`` cycles
        after the rise, against the 16 that the port document gives.
      - Medium
-     - The register block clears ``CONFIG_STATUS`` bit 0, holds every send
-       while it sees the reset, and sends its configuration as soon as the
-       copy's ``pclk`` end leaves reset (15.25 cycles at most).
+     - The register block clears ``CONFIG_STATUS`` bit 0 when it sees the
+       reset and sends its configuration as soon as it sees the copy's
+       ``pclk`` end leave reset (15.25 cycles at most, 2 more after a write
+       at the third to fifth edge after the rise, D14).
      - ``test=reset_clk``: a read sent in the first cycle after ``rst_n`` is
        granted at most 15.22 ``pclk`` cycles after the rise, at eight phases
      - Passed
@@ -709,13 +714,85 @@ design,bench`` on RTL commit 8b1f8b0 with the bench of bfe1861.
        ``presetn`` never ended and no APB access completed until ``rst_n``
        rose. This was found by reading the changed RTL after the review.
      - High
-     - The copy's reset holds the sends (``copy_ready``) but not the
-       snapshots (8b1f8b0).
+     - The copy's reset no longer holds the snapshots (8b1f8b0), nor the
+       sends (D13).
      - ``test=reset_clk``: ``presetn`` released while ``rst_n`` stays low for
        more than 200 ``pclk`` cycles, every APB access completes (the reload's
        in 5 cycles), and the written window is in use after the release. With
        the ``config_sync.sv`` of 6109307 the first access never completes
      - Passed
+   * - D13
+     - While the copy's ``pclk`` end was in reset, ``copy_ready`` held every
+       send and the pending send held every snapshot. Status recorded just
+       before ``rst_n`` read back only after the reset, and a status clear
+       written during ``rst_n`` landed after the release and erased the
+       events recorded since.
+     - High
+     - The copy's reset holds no send. A send during the reset launches the
+       status clear copy, and ``u_launch_sync`` drops the configuration
+       launch. The register block sends its configuration when
+       ``u_copy_reset_sync`` falls, and an invalid snapshot starts no send
+       while it is high (215909d).
+     - ``test=reset_clk``: ``rst_n`` 1 to 12 ``clk`` cycles after four
+       corrected beats, the reads during the reset equal those after it
+       (the final count read at most 8.87 ``pclk`` cycles after the fall),
+       and a clear written 20 ``pclk`` cycles into a 100-cycle ``rst_n``
+       leaves the four corrected beats after the release counted. On the
+       RTL of 8b1f8b0, 7 of the 12 trials and the clear fail
+     - Passed
+   * - D14
+     - A send at the fourth or fifth ``pclk`` edge after ``rst_n`` rises is
+       dropped, and its busy cycles delay the configuration send after the
+       reset. Writes completing up to 10 cycles before the rise can queue
+       such a send. The copy then lands up to 17.25 cycles after the rise,
+       against the 16 that the port document gave. A send at the sixth or
+       seventh edge is taken, and the send after the reset then copies the
+       same configuration again.
+     - Medium
+     - None in the RTL. The specification derives the delay, and the port
+       document gives 18 cycles for writes in that window.
+     - ``test=reset_clk``: a ``SLOT_TABLE`` write, or a status clear pair,
+       6 to 445 ns before the rise. The pair 41 to 57 ns before it delays
+       the grant of a read sent at the release to 693.45 ns (17.34
+       ``pclk`` cycles with the request path), against 615.95 ns on
+       8b1f8b0 and a check of 16.25 cycles plus the request path. A late
+       first synchronizer is not simulated
+     - Passed
+   * - D15
+     - A snapshot that overlaps a copy toward ``clk`` is discarded, so an
+       event recorded just before an APB write, or before the configuration
+       copy after ``rst_n``, reaches the register block up to 21 edges
+       later, and closely spaced writes hold every snapshot. The port
+       document gave 16 cycles without a condition. The design before this
+       change behaved the same.
+     - Medium
+     - None in this change. The specification derives the bound from the
+       stages, and the port document gives 22 cycles around a copy.
+     - Derived from the stage chain, not measured
+     - Open
+   * - D16
+     - A snapshot taken just before ``rst_n`` falls arrives after the
+       register block has seen the reset. If it were applied, it would set
+       ``CONFIG_STATUS`` bit 0 while the ``clk`` copy is invalid, and
+       software could arm an injection that is then dropped.
+     - Low
+     - The clear of bit 0 has priority while ``u_copy_reset_sync`` is high,
+       and a snapshot only clears the arm bit that software reads. The
+       specification now says so.
+     - Document
+     - Fixed
+   * - D17
+     - The plan left open how long ``CONFIG_STATUS`` lags the fall of
+       ``rst_n``, the reset value of ``u_copy_reset_sync`` under
+       ``presetn``, whether the send after the reset carries an arm written
+       after it, and at which point of the first snapshot after ``presetn``
+       the "Both" row counts the fall of ``rst_n``.
+     - Low
+     - The port document gives 5 ``pclk`` edges for the lag, and the
+       specification the reset value 0, the arm written after the
+       synchronizer falls, and the snapshot's capture on the ``clk`` side.
+     - Document
+     - Fixed
 
 These cases held. ``presetn`` at the send edge mixes the held words, but the
 launch flop stays in reset through the next edge, so nothing is launched.
@@ -727,3 +804,13 @@ block before ``presetn`` lands, and the first snapshot after the release is
 discarded because the copy shows as pending, so the next one reads it back.
 ``presetn`` with a clear in flight resets both ends of the clear copy, whose
 request synchronizer flushes while ``u_reset_sync_status`` still holds.
+
+For the second change these cases held. A status clear written at any point of
+``rst_n`` is sent within 10 edges and lands at most 12.25 ``pclk`` cycles after
+the write, and a dropped send frees the next one sooner than a landed copy. A
+send that the copy's ``pclk`` end takes after the reset carries no arm written
+while ``u_copy_reset_sync`` was high. ``presetn`` asserted while ``rst_n`` is
+held and released while the end is in reset raises ``u_copy_reset_sync``
+before the reload's first snapshot can arrive, so that invalid snapshot starts
+no send. ``rst_n`` asserted again just after the end leaves reset drops the
+send of that moment, and the next release starts another.

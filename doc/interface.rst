@@ -655,22 +655,25 @@ credits, the tag tables' busy state and the clock-domain copy of the
 configuration. While it is asserted, every ``clk``-domain port refuses
 transfers: ``ready``, ``valid`` and credit outputs are low. They stay low for
 at least the first 2 cycles after ``rst_n`` rises, while the two-stage reset
-synchronizers release. With ``test_mode`` high the synchronizers are passed, and
-every port opens exactly 2 cycles earlier than with it low. The ports take
-transfers again within 8 cycles, and the
-ordering point grants
-nothing until the configuration has been copied again from the register block,
-which takes at most 16 ``pclk`` cycles. A request that arrives in the first
-cycle after release waits and is then served. Responses to requests issued
-before the reset are never delivered, and the targets must be reset with
-``rst_n``. The register block is not affected. Its registers keep their
-values, and the error status, counters and records, which ``presetn`` alone
-resets, keep what they had recorded. An injection armed in ``ERR_INJECT`` and
-not yet applied is dropped, and bit 0 reads as zero once the next status copy
-has arrived. This holds for every ``ERR_INJECT`` write that completes before
-``rst_n`` rises, and a write that completes at one of the first 9 rising
-``pclk`` edges after the rise can be dropped too, so arm an injection only
-after ``CONFIG_STATUS`` bit 0 is 1 again.
+synchronizers release. With ``test_mode`` high the synchronizers are passed,
+and every port opens exactly 2 cycles earlier than with it low. The ports take
+transfers again within 8 cycles, and the ordering point grants nothing until
+the configuration has been copied again from the register block, which takes at
+most 16 ``pclk`` cycles, or 18 when an APB write completes in the 10 ``pclk``
+cycles before the rise or at one of the first 5 rising ``pclk`` edges after it.
+A request that arrives in the first cycle after release waits and is then
+served. Responses to requests issued before the reset are never delivered, and
+the targets must be reset with ``rst_n``. The register block is not affected.
+Its registers keep their values, and the error status, counters and records,
+which ``presetn`` alone resets, keep what they had recorded. Status copies and
+status clears go on during the reset. Within 5 rising ``pclk`` edges of the
+fall of ``rst_n``, ``CONFIG_STATUS`` bit 0 clears and bit 1 sets, and bit 1
+stays set until the configuration has been copied again. An injection armed in
+``ERR_INJECT`` and not yet applied is dropped, and bit 0 reads as zero once the
+next status copy has arrived. This holds for every ``ERR_INJECT`` write that
+completes before ``rst_n`` rises, and a write that completes at one of the
+first 9 rising ``pclk`` edges after the rise can be dropped too, so arm an
+injection only after ``CONFIG_STATUS`` bit 0 is 1 again.
 
 ``presetn`` alone clears the ``pclk`` domain's control state. While it is
 asserted, ``apb_pready`` is low. After release, the register block waits for a
@@ -790,14 +793,18 @@ error.
        so bit 0 clear cancels it
 
 Status, counters and error records are updated in the ``clk`` domain and copied
-to the register block within 16 ``pclk`` cycles. A write to ``ERR_STATUS``,
-``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
-once, and takes effect in the ``clk`` domain through a status clear copy,
-which ``rst_n`` alone does not affect. That copy lands at most 13 ``pclk``
-cycles after the write, and it also clears what the ``clk`` domain recorded in
-that time. Only ``presetn`` clears ``DATA_ERROR`` and ``TAG_ERROR``. A configuration
-register written over APB takes effect at the ordering point within 16 ``pclk``
-cycles of the write's completion. ``CONFIG_STATUS`` tells when it has.
+to the register block within 16 ``pclk`` cycles, or 22 when an APB write to a
+configuration or status register, or the configuration copy after ``rst_n``,
+falls in that time. Writes that follow each other closely can hold the status
+copy until they stop. A write to ``ERR_STATUS``, ``CORR_COUNT`` or
+``UNCORR_COUNT`` changes the value that software reads at once, and takes
+effect in the ``clk`` domain through a status clear copy, which ``rst_n`` alone
+does not affect. That copy lands at most 13 ``pclk`` cycles after the write,
+and it also clears what the ``clk`` domain recorded in that time. Only
+``presetn`` clears ``DATA_ERROR`` and ``TAG_ERROR``. A configuration register
+written over APB takes effect at the ordering point within 16 ``pclk`` cycles
+of the write's completion, or with the copy after ``rst_n`` when it completes
+while ``rst_n`` is asserted. ``CONFIG_STATUS`` tells when it has.
 
 The counters add every event of a cycle. A data event is one checked beat, so a
 poisoned Dirty line is counted at the answering port and again at the

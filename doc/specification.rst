@@ -653,12 +653,13 @@ what each reset does inside the block.
        are announced again (2 request, 4 source and 8 snoop credits per port,
        8 response credits per target). The configuration copy is invalid and
        its arm is cleared, so nothing is granted until a new copy arrives
-     - Keeps its registers and error status. APB accesses complete. A
-       configuration copy that is pending or in flight is dropped, with its
-       arm. When the register block sees the reset, it clears
-       ``CONFIG_STATUS`` bit 0 and sends its configuration as soon as the
-       copy's ``pclk`` end leaves reset. Bit 0 is low until the copy has
-       arrived
+     - Keeps its registers and error status. APB accesses complete, and
+       status snapshots and status clear copies go on. A configuration copy
+       that is pending or in flight is dropped, with its arm, and so is every
+       configuration launch until the copy's ``pclk`` end leaves reset. When
+       the register block sees the reset, it clears ``CONFIG_STATUS`` bit 0,
+       and it sends its configuration as soon as it sees the end leave reset.
+       Bit 0 is low until the copy has arrived
    * - ``presetn`` alone
      - Keeps running on its copy. A configuration copy in flight lands whole.
        The error status, counters and records are cleared, and status clears
@@ -671,8 +672,9 @@ what each reset does inside the block.
      - Cleared
      - The ``clk`` copy is invalid, so the configuration registers keep their
        reset values and are copied to the ``clk`` side. If ``rst_n`` falls
-       only after the first snapshot after ``presetn``, the registers keep the
-       configuration read back and copy that instead
+       only after the ``clk`` side has taken the first snapshot after
+       ``presetn``, the registers keep the configuration read back and copy
+       that instead
 
 The read-back after ``presetn`` keeps the address window in use. If the
 ``pclk`` side sent its reset values instead, a line that software had mapped to
@@ -757,28 +759,48 @@ valid one.
 
 ``rst_n`` drops every injection armed before the register block has seen it. The
 register block sees the reset through ``u_copy_reset_sync``, whose input is the
-reset of the copy's ``pclk`` end. From then on it holds every send, and it drops
-any arm that it still holds or that is written until that synchronizer releases.
-Its output rises after the second or third ``pclk`` edge after ``rst_n`` falls.
-An arm sent up to that third edge reaches ``u_launch_sync`` at the fourth edge
-at the latest, while the copy's ``pclk`` end is still in reset, because the end
-leaves reset only after the sixth edge after ``rst_n`` rises. The register block
-then sends its configuration without an arm, and the copy lands at most 14.25
-``pclk`` cycles after ``rst_n`` rises, or 15.25 when the first synchronizer
-takes the rise an edge late.
+reset of the copy's ``pclk`` end. It drops any arm that it still holds or that
+is written until that synchronizer releases. The synchronizer's output rises
+after the second or third ``pclk`` edge after ``rst_n`` falls. An arm sent up to
+that third edge reaches ``u_launch_sync`` at the fourth edge at the latest,
+while the copy's ``pclk`` end is still in reset, because the end leaves reset
+only after the sixth edge after ``rst_n`` rises.
 
-Status snapshots are pulled by the ``pclk`` side, which asks for the next one as
-soon as the previous one has arrived. A snapshot is applied only if no copy
+The copy's reset holds no send, so status clears are copied during ``rst_n``,
+and ``u_launch_sync`` drops each configuration launch that reaches it while the
+end is in reset. While the synchronizer's output is high, an invalid snapshot
+starts no send and ``CONFIG_STATUS`` bit 0 stays low whatever a snapshot shows.
+The synchronizer resets to 0 with ``presetn``. When its output falls, the
+register block sends its configuration, or, while it still reloads after
+``presetn``, the first invalid snapshot that it applies starts that send. The
+send carries an arm only if it was written after the output fell. The copy
+lands at most 14.25 ``pclk`` cycles after ``rst_n`` rises, or 15.25 when the
+first synchronizer takes the rise an edge late. A send at the fourth or fifth
+``pclk`` edge after the rise (the fifth or sixth with the late synchronizer) is
+dropped, and its busy cycles end 6 edges after it, so it delays the
+configuration send by up to 2 cycles. Such a send comes only from an APB write
+that completes in the 10 ``pclk`` cycles before the rise or at one of the first
+5 edges after it, because a write waits at most 10 edges for its send.
+
+Status snapshots are pulled by the ``pclk`` side, which asks for the next one
+as soon as the previous one has arrived. A snapshot is applied only if no copy
 toward ``clk`` was pending or in flight from its request to its arrival, so it
-always shows the effect of every finished copy. A write to ``ERR_STATUS``,
-``CORR_COUNT`` or ``UNCORR_COUNT`` changes the value that software reads at
-once, and the ``clk`` side clears its own copy when the next status clear copy
-lands. ``rst_n`` alone does not affect that copy. A clear clears every event
-that reaches the ``clk`` side before it lands, including one after the write.
-The arm bit of ``ERR_INJECT`` travels as a one-time field, so only an APB write
-of ``ERR_INJECT`` arms an injection. Its target and kind travel in every copy.
-The error records keep the lowest port or target when several fail in one cycle,
-and the counters add every event of a cycle.
+always shows the effect of every finished copy. Neither ``rst_n`` nor the
+copy's reset holds a snapshot. A snapshot takes 3 to 5 ``pclk`` edges from its
+request to its arrival, so an event is applied at most 9 edges after it is
+recorded. A copy toward ``clk`` is busy from the write's completion until 9
+edges after its send, and the first snapshot that arrives after that only
+restarts the count, so an event recorded just before a write is applied at most
+21 edges after it. Writes closer together than that can hold the snapshots
+until they stop. A write to ``ERR_STATUS``, ``CORR_COUNT`` or ``UNCORR_COUNT``
+changes the value that software reads at once, and the ``clk`` side clears its
+own copy when the next status clear copy lands. ``rst_n`` alone does not affect
+that copy. A clear clears every event that reaches the ``clk`` side before it
+lands, including one after the write. The arm bit of ``ERR_INJECT`` travels as
+a one-time field, so only an APB write of ``ERR_INJECT`` arms an injection. Its
+target and kind travel in every copy. The error records keep the lowest port or
+target when several fail in one cycle, and the counters add every event of a
+cycle.
 
 Floorplan
 ---------
