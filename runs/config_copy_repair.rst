@@ -164,7 +164,73 @@ slow gates (37,214 cells) and reached::
     after global route, fast: setup 4.051 ns, hold 0.068 ns
 
 with 1 antenna net left for the detailed route, which started at 16:53 and
-reached 0 violations at about 17:50, ahead of its antenna rounds.
+reached 0 violations at about 17:50. The run was stopped in the detailed
+route's antenna rounds, before its routed database was written, and the RTL
+then changed again (next section).
+
+Status path through rst_n
+-------------------------
+
+In 8b1f8b0 the copy's reset held every send (``copy_ready``), and
+``send_pending`` stayed high through the reset, so the register block applied
+no snapshot and sent no status clear while ``rst_n`` held the copy's ``pclk``
+end. Status recorded just before ``rst_n`` read back only after it, and a
+clear written during ``rst_n`` landed after the release and erased the events
+recorded since. 215909d lets the copy's reset hold no send: a send during the
+reset launches the status clear copy, ``u_launch_sync`` drops the
+configuration launch, and the register block raises ``send_pending`` when
+``u_copy_reset_sync`` falls (``copy_reset_seen``) instead of while it is high.
+The review of the changed plan is D13 to D17 in the design review.
+
+The bench of 8862db1 adds three tasks to ``reset_clk``. Each figure below is
+from ``signoff run signoff/fulvetta_xbar.toml --only lock,design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of 8b1f8b0
+     - RTL of 215909d
+   * - Four corrected beats, ``rst_n`` 1 to 12 ``clk`` cycles after the
+       last, reads 24 ``pclk`` cycles into the reset and 60 after it
+       (``status_during_reset``)
+     - 7 of 12 trials fail, for example at 2 cycles: ``CORR_COUNT`` 0
+       during the reset and 3 after it, ``ERR_STATUS`` 0x0 and 0x1
+     - all agree (count 2 at 1 cycle, 3 at 2, 4 from 3 on); the final
+       count read at most 8.87 ``pclk`` cycles after the fall
+   * - Clear 20 ``pclk`` cycles into a 100-cycle ``rst_n``, four corrected
+       beats after the release (``clear_during_reset``)
+     - ``CORR_COUNT`` 0 and ``ERR_STATUS`` 0x0
+     - 4 and 0x1
+   * - ``SLOT_TABLE`` write, or a status clear pair, 6 to 445 ns before the
+       rise, grant of a read sent at the release
+       (``copy_after_late_writes``)
+     - latest grant 615.95 ns
+     - single write 612.95 ns; the pair 41 to 57 ns before the rise
+       693.45 ns (17.34 ``pclk`` cycles with the 8-cycle request path),
+       within the check of 16.25 cycles plus that path
+   * - Bench items (runs ``status_old_1`` and ``status_new_1``)
+     - 15 of 16, ``reset_clk`` fails
+     - 16 of 16
+
+The pair's delay is design review D14: its second send falls at the fourth or
+fifth ``pclk`` edge after the rise, the copy's ``pclk`` end drops it, and its
+busy cycles hold the configuration send from edge 10 to edge 12. The port
+document gives 18 ``pclk`` cycles for writes in that window. Each new check
+that the old RTL passes was seen to fail on a scratch copy of the bench with
+a tightened bound, with the error status reset by ``rst_n``, or without the
+immediate clear of ``CORR_COUNT``.
+
+With the bench of 8862db1 the top's mutants are 29 of 30 and 18 of 20 in
+control (run ``fulvetta_xbar_mutants_copy_e``), with the survivors of 8b1f8b0:
+the arm mask at ``config_sync.sv:119``, which masks only the cycle in which
+``copy_reset`` rises and so only a launch that the copy's ``pclk`` end drops,
+and the two at ``ordering_point.sv:414``. Line and branch coverage stay at 100%
+and 99.03%. The partition's sign-off with this bench on the partition build of
+these runs (``port_agent_8862``) passes 28 checks, with 30 of 30 and 20 of 20
+mutants and 17.49995 mW.
+
+LAYOUT_E
 
 Not done
 --------

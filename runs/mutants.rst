@@ -679,6 +679,11 @@ with its own output folders::
      - 29 of 30
      - 18 of 20
      - 100%, 99.03% (bench of 0c639fa)
+   * - ``fulvetta_xbar_mutants_copy_e``
+     - 215909d, bench of 8862db1
+     - 29 of 30
+     - 18 of 20
+     - 100%, 99.03%
 
 Two new survivors came from the repair in the first run.
 
@@ -708,6 +713,12 @@ and one round-robin order must explain every pair (run
 20 of 20 again, and 29 of 30 and 19 of 20 by the top's bench alone. The top's
 figures with that bench are 29 of 30 and 18 of 20, 100% of the lines and
 99.03% of the branches (run ``fulvetta_xbar_mutants_copy_c``).
+
+With 215909d the copy's reset no longer holds the sends, and the survivors
+stay the same. The argument for ``config_sync.sv:119`` still holds, because
+the register block clears its own arm in every cycle after one in which
+``copy_reset`` is high, so the mask acts only in the cycle in which
+``copy_reset`` rises, on a launch that the copy's ``pclk`` end drops.
 
 Gate simulation of the top was not run for these changes; the top's sign-off
 runs it.

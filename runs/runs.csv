@@ -94,4 +94,9 @@ port_agent_copy_b_record,cbfe532,port_agent,sign-off (record),1.261,0,0.099,0,0,
 port_agent_mutants_copy_c,804c6b0,port_agent,bench and mutants,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,mutants with the bench of 804c6b0 (the random run gains response-order trials): 30 of 30 and 20 of 20, no survivor (agent_response_send.sv:59 ahead[18], that is ahead[2][4], now caught); by the top's bench alone 96.7% and 95.0%; before, with the bench of 3ed50dd, 29 of 30 with that survivor"
 fulvetta_xbar_mutants_copy_c,804c6b0,fulvetta_xbar,bench coverage and mutants,,,,,,,"--out build/s_mut5 and build/s_cov3: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, see runs/mutants.rst) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
 fulvetta_xbar_mutants_copy_d,bfe1861,fulvetta_xbar,bench coverage and mutants,,,,,,,"RTL of 8b1f8b0 with the bench of bfe1861, --out build/s_mut6 and build/s_cov4: 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
-fulvetta_xbar_copy_d,8b1f8b0,fulvetta_xbar,detailed route (running),-0.359,,0.068,0,not run,,"make signoff of 8b1f8b0 in the clone of copy_b, from synthesis (37214 cells): placement 741 s, worst slack +0.37 ns; tree repair +0.157 ns setup; global route 1268 s, -0.359 ns setup at ss, +0.068 ns hold at ff, 1 antenna net (the figures of this row); the detailed route started at 16:53, reached 0 violations at about 17:50 and was in its antenna rounds, its database not yet written, when this row was written"
+fulvetta_xbar_copy_d,8b1f8b0,fulvetta_xbar,detailed route (stopped),-0.359,,0.068,0,not run,,"make signoff of 8b1f8b0 in the clone of copy_b, from synthesis (37214 cells): placement 741 s, worst slack +0.37 ns; tree repair +0.157 ns setup; global route 1268 s, -0.359 ns setup at ss, +0.068 ns hold at ff, 1 antenna net (the figures of this row); the detailed route started at 16:53 and reached 0 violations at about 17:50; the run was stopped in its antenna rounds, before the routed database was written, and replaced by fulvetta_xbar_copy_e (215909d)"
+status_old_1,8862db1,fulvetta_xbar,bench,,,,,,,"bench of 8862db1 on the config_sync.sv and apb_regs.sv of 8b1f8b0 (signoff run --only lock,design,bench): 15 of 16, reset_clk fails: status_during_reset 7 of 12 trials (stale CORR_COUNT and ERR_STATUS during rst_n) and clear_during_reset (CORR_COUNT 0, ERR_STATUS 0x0 after four corrected beats); copy_after_late_writes latest grant 615.95 ns"
+status_new_1,8862db1,fulvetta_xbar,bench,,,,,,,"RTL of 215909d with the bench of 8862db1: 16 of 16; status_during_reset all 12 trials agree, final count read at most 8.87 pclk cycles after the fall; clear_during_reset 4 and 0x1; copy_after_late_writes latest grant 693.45 ns (17.34 pclk cycles with the request path) for a status clear pair 41 to 57 ns before the rise; record runs/config_copy_repair.rst"
+fulvetta_xbar_mutants_copy_e,8862db1,fulvetta_xbar,bench coverage and mutants,,,,,,,"RTL of 215909d with the bench of 8862db1, --out s_mut7 and s_cov5 (-j 4): 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, equivalent as before) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
+port_agent_copy_e,215909d,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside the make signoff of fulvetta_xbar_copy_e (clone of copy_b at 215909d, partition build of copy_a not rebuilt): SIGNOFF PASS, 28 passed (lock N/A in the clone)"
+port_agent_8862,8862db1,port_agent,sign-off,1.261,0,0.099,0,0,243091,"signoff run signoff/port_agent.toml in the clone of copy_e at 7a28a4e (bench of 8862db1) on the same partition build, --out pa_signoff_8862, -j 4: SIGNOFF PASS, 28 passed; mutants 30 of 30 and 20 of 20, lines 100% branches 99.49%, power 17.49995 mW"
