@@ -230,7 +230,18 @@ and 99.03%. The partition's sign-off with this bench on the partition build of
 these runs (``port_agent_8862``) passes 28 checks, with 30 of 30 and 20 of 20
 mutants and 17.49995 mW.
 
-LAYOUT_E
+Run ``fulvetta_xbar_copy_e`` is the ``make signoff`` of 215909d in the clone
+of run ``fulvetta_xbar_copy_b``, from synthesis, on the same partition build.
+Its partition sign-off inside ``make signoff`` passed 28 checks (run
+``port_agent_copy_e``), and the top reached::
+
+    placement: worst slack max 0.51
+    after the tree and repair, slow: setup 0.100 ns, hold 0.429 ns
+    after global route, slow: setup -0.380 ns, hold 0.415 ns
+    after global route, fast: setup 3.982 ns, hold 0.056 ns
+
+with 4 antenna nets left for the detailed route (placement 501 s, global
+route 887 s).
 
 Not done
 --------
