@@ -100,3 +100,4 @@ status_new_1,8862db1,fulvetta_xbar,bench,,,,,,,"RTL of 215909d with the bench of
 fulvetta_xbar_mutants_copy_e,8862db1,fulvetta_xbar,bench coverage and mutants,,,,,,,"RTL of 215909d with the bench of 8862db1, --out s_mut7 and s_cov5 (-j 4): 29 of 30 and 18 of 20; survivors config_sync.sv:119 (arm mask, equivalent as before) and ordering_point.sv:414 (two); lines 100% branches 99.03%; 1996; latencies 8"
 port_agent_copy_e,215909d,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside the make signoff of fulvetta_xbar_copy_e (clone of copy_b at 215909d, partition build of copy_a not rebuilt): SIGNOFF PASS, 28 passed (lock N/A in the clone)"
 port_agent_8862,8862db1,port_agent,sign-off,1.261,0,0.099,0,0,243091,"signoff run signoff/port_agent.toml in the clone of copy_e at 7a28a4e (bench of 8862db1) on the same partition build, --out pa_signoff_8862, -j 4: SIGNOFF PASS, 28 passed; mutants 30 of 30 and 20 of 20, lines 100% branches 99.49%, power 17.49995 mW"
+port_agent_8862_record,14df5ff,port_agent,sign-off (record),1.261,0,0.099,0,0,243091,"signoff run signoff/port_agent.toml --record from the working checkout (bench of 8862db1) with build linked to the build of run fulvetta_xbar_copy_e, HOME set, --out pa_record_8862, -j 4: SIGNOFF PASS, 28 passed (lock passes; record N/A, the figures written); runs/signoff.csv changes only the partition's power, 17.4923 to 17.4999 mW, from the new bench's activity"

@@ -26,7 +26,7 @@ port_agent,exceptions,6
 port_agent,hold_slack_ns,0.098862
 port_agent,max_delays_ns,12.5
 port_agent,period_ns,12.5
-port_agent,power_mw,17.4923
+port_agent,power_mw,17.4999
 port_agent,setup_slack_ns,1.26068
 port_agent,synth_cells,18686
 port_agent,timed_endpoints,24111
