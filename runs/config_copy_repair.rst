@@ -241,7 +241,12 @@ Its partition sign-off inside ``make signoff`` passed 28 checks (run
     after global route, fast: setup 3.982 ns, hold 0.056 ns
 
 with 4 antenna nets left for the detailed route (placement 501 s, global
-route 887 s).
+route 887 s). The detailed route ended with 0 violations and 3 antenna nets
+for the ECO stage in 4,460 s, and the ECO stage's timing of the routed wires
+before repair read::
+
+    routed, before repair, slow: setup -0.244 ns, hold 0.279 ns
+    routed, before repair, fast: setup 3.995 ns, hold 0.009 ns
 
 Not done
 --------
