@@ -248,25 +248,53 @@ before repair read::
     routed, before repair, slow: setup -0.244 ns, hold 0.279 ns
     routed, before repair, fast: setup 3.995 ns, hold 0.009 ns
 
+The ECO stage split 111 long nets by 114 buffers, resized 365 cells, added 226
+cells in all and took the wires off 1,311 nets around them. Its incremental route started at
+22,796 violations and fell slowly, mostly met1 shorts: 11,868, 10,369, 7,794,
+6,496, 5,705, 5,113, 4,826, 4,544, 4,238, then 2,960, 1,216 and 1,193 after
+the 12th iteration, at 8 threads but with the processor time barely above the
+elapsed time in the later iterations (15:27 against 13:48 in the 8th), since
+the violations lie in few regions. The ECO stage of release 1.0's clean run
+took 6,218 s in all.
+
+The ECO's changes before its route were written in a scratch session (a copy of
+``eco.tcl`` cut before the route, on this run's routed database and SPEF), and
+a scratch detailed route of them repeated the stage's counts, 11,868 and 10,369
+after two iterations. In that second iteration's report 8,799 of the 10,369
+violations lie in the 400 x 400 um at x = 1,000 to 1,400 um and y = 600 to
+1,000 um, south of the die's center in the data crossbar, and 6,454 are met1
+shorts. That box holds 46 of the new ``buf_8`` split buffers, 1,039 of the
+2,170 nets without wires, and 78,699 um2 of cells (49% of its area). The nets
+that meet most violations are the crossbar's repair nets
+(``u_data_crossbar/net22320`` and its neighbours). The split buffers that the
+ECO puts halfway to far loads of the crossbar's lanes land in the most crowded
+part of the die, and every net that they cut has to be routed again there.
+Neither scratch session counts for the run; no flow file changed.
+
 Not done
 --------
 
-* Neither level has been signed off on the repaired RTL from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_d`` was in the antenna rounds of its
-  detailed route when this record was written, so its routed database was not
-  yet written; its ECO stages, the top's sign-off, the views and the
+* Neither level has been signed off on the RTL of 215909d from one ``make
+  signoff``. Run ``fulvetta_xbar_copy_e`` was in the route of its ECO stage
+  when this record was written (1,193 violations after 12 iterations), so its
+  second and third repair rounds, the top's sign-off, the views and the
   project's own checks had not run. Its ``make signoff`` carries on from the
-  stage that was running, since every stage reruns only when its inputs'
-  content changes.
+  last stage that wrote its database, since every stage reruns only when its
+  inputs' content changes.
+* No change was made for the ECO's slow route in the crossbar. Keeping the
+  split buffers out of that box, or splitting fewer nets there, was not
+  tried.
 * The partition's layout was not rebuilt for the repair: runs
-  ``fulvetta_xbar_copy_b`` and ``_copy_d`` use the partition build of run
+  ``fulvetta_xbar_copy_b``, ``_copy_d`` and ``_copy_e`` use the partition build of run
   ``fulvetta_xbar_copy_a``, whose stages repeat release 1.0's.
 * The crossings check was run on the global route database of
   ``fulvetta_xbar_copy_b`` with a scratch copy of the sign-off configuration
   that named that database (7 of 7 items pass, the reset pins listed as
   "other" in ``shift``), and gate simulation (24 of 24) on the synthesized and
-  globally routed netlists of that run in the same way. Neither counts until
-  the top's own sign-off runs them on the final layout.
+  globally routed netlists of that run in the same way. The crossings check
+  passed 7 of 7 again in the same way on the routed database of
+  ``fulvetta_xbar_copy_e`` (RTL of 215909d). None of these counts until the
+  top's own sign-off runs them on the final layout.
 * D2, D3 and C11 in the design review stay open until then. D4 rests on the
   stage count in the specification for a synchronizer that settles a cycle
   late, which no zero-delay bench can show.
