@@ -252,7 +252,8 @@ The ECO stage split 111 long nets by 114 buffers, resized 365 cells, added 226
 cells in all and took the wires off 1,311 nets around them. Its incremental route started at
 22,796 violations and fell slowly, mostly met1 shorts: 11,868, 10,369, 7,794,
 6,496, 5,705, 5,113, 4,826, 4,544, 4,238, then 2,960, 1,216 and 1,193 after
-the 12th iteration, at 8 threads but with the processor time barely above the
+the 12th iteration, 14 after the 30th and 11 from the 31st to the 38th,
+where it stood about five hours into the stage, at 8 threads but with the processor time barely above the
 elapsed time in the later iterations (15:27 against 13:48 in the 8th), since
 the violations lie in few regions. The ECO stage of release 1.0's clean run
 took 6,218 s in all.
@@ -276,7 +277,8 @@ Not done
 
 * Neither level has been signed off on the RTL of 215909d from one ``make
   signoff``. Run ``fulvetta_xbar_copy_e`` was in the route of its ECO stage
-  when this record was written (1,193 violations after 12 iterations), so its
+  when this record was written (11 violations after 38 of its 64 iterations,
+  unchanged for the last 8), so its
   second and third repair rounds, the top's sign-off, the views and the
   project's own checks had not run. Its ``make signoff`` carries on from the
   last stage that wrote its database, since every stage reruns only when its
