@@ -63,7 +63,15 @@ foreach net [$block getNets] {
 # Nets that the repairs make or change get placement estimates until they are routed again.
 # Buffer removal, gate cloning and pin swaps are left out, since they change the pins of nets
 # whose cells stay as they are.
-set eco_slew_margin 20
+# The slew margin puts the repair's limit at 0.45 ns at ss, where the split of long nets below
+# begins. Every net that the repair judges has extracted wires, and the nets that the ECO makes
+# are judged again on their own extracted wires by the second round. With 20% (0.40 ns), run
+# fulvetta_xbar_copy_e's repair read 487 slew violations, resized 338 cells and buffered 158 nets,
+# most of them in the data crossbar south of the die center; its route began at 22,796 violations,
+# 7,097 of the 10,369 of its second iteration lay in one 200 um square there, and it stood at 11
+# from its 31st iteration to its 38th, five hours in. With 10% the same database gave 29 slew
+# violations, 22 cells resized and 432 nets to route instead of 1,311.
+set eco_slew_margin 10
 set eco_cap_margin 20
 set eco_hold_margin 0.05
 global_route -start_incremental

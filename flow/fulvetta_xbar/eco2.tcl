@@ -25,7 +25,9 @@ set eco2_clock_slew_limit 0.17
 # Signal nets whose loads see more slew than this at ss are split by a chain of buffers.
 set eco2_split_slew 0.45
 # Repair margins: these nets are timed on extracted wires, except those that this round changes.
-set eco2_slew_margin 20
+# The slew margin is the ECO stage's (eco.tcl says why), so that this round does not take up the
+# nets between 0.40 and 0.45 ns at ss that the ECO stage leaves on purpose.
+set eco2_slew_margin 10
 set eco2_cap_margin 20
 set eco2_setup_margin 0.05
 set eco2_hold_margin 0.05

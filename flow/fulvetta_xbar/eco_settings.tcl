@@ -24,7 +24,7 @@ set eco_antenna_rounds 3
 set eco_setup_margin 0.20
 
 # A buffered constant is split to tie cells at its loads when a load sees more slew than this at
-# ss, the SDC's 0.5 ns less the 20% margin of the ECO's repair_design.
+# ss, the SDC's 0.5 ns less 20%.
 set eco_tie_slew 0.40
 
 # A signal net whose loads see more slew than this at ss on the extracted wires gets a buffer
