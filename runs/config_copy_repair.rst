@@ -270,7 +270,96 @@ that meet most violations are the crossbar's repair nets
 (``u_data_crossbar/net22320`` and its neighbours). The split buffers that the
 ECO puts halfway to far loads of the crossbar's lanes land in the most crowded
 part of the die, and every net that they cut has to be routed again there.
-Neither scratch session counts for the run; no flow file changed.
+Neither scratch session counts for the run. The run was stopped at that
+point by the end of a session, before the ECO stage wrote its database.
+
+ECO slew margin
+---------------
+
+The ECO's changes were repeated in scratch sessions on this run's routed
+database and SPEF, with one setting changed at a time: a copy of ``eco.tcl``
+cut before its route, then two iterations of a detailed route at 4 threads,
+each with its report. The square is x = 1,100 to 1,300 um, y = 700 to 900 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Split from (ns at ss)
+     - Slew margin of ``repair_design``
+     - Nets split
+     - Slew violations read by ``repair_design``
+     - Cells resized, buffers added by it
+     - Nets routed again
+     - Violations after iterations 0 and 1
+     - In the square after iteration 1
+   * - 0.45 (the stage)
+     - 20%
+     - 111
+     - 487
+     - 338, 57
+     - 1,311
+     - 22,796, 11,868
+     - 7,828
+   * - no split
+     - 20%
+     - 0
+     - 534
+     - 353, 65
+     - 1,184
+     - 15,451, 5,970
+     - 3,416
+   * - 0.50
+     - 20%
+     - 39
+     - 515
+     - 350, 62
+     - 1,235
+     - 20,202 (stopped)
+     - not reached
+   * - 0.50
+     - 10%
+     - 39
+     - 92
+     - 56, 4
+     - 380
+     - 5,432, 2,263
+     - 1,590
+   * - 0.45
+     - 10%
+     - 111
+     - 29
+     - 22, 0
+     - 432
+     - 7,128, 2,844 (the stage of run ``fulvetta_xbar_copy_f``)
+     - not written
+
+Without the split, ``repair_design`` buffered the same long nets itself, and
+the route began almost as far off; the split buffers were not the cause. At
+20% the repair takes up every net between 0.40 and 0.45 ns at ss, most of
+them in the data crossbar, and each net that it resizes or buffers has its
+wires taken off and routed again in the crowded square. At 10% its limit is
+0.45 ns, where the split begins, so the two no longer overlap. Every net that
+the repair judges has extracted wires, and the second round (``eco2.tcl``)
+judges the nets that the ECO made on their own extracted wires, so it takes
+the same margin (ec87b9e); with 20% it would take up the nets that the ECO
+left on purpose.
+
+Run ``fulvetta_xbar_copy_f`` is the ``make signoff`` of ec87b9e in the same
+clone, which started again from the ECO stage on the routed database of run
+``fulvetta_xbar_copy_e``. Its ECO stage (5,230 s) split the same 111 nets by
+114 buffers, resized 22 cells for slew, and routed 432 nets around 222 cells:
+7,128, 2,844, 2,511 and 1,382 violations after the first four iterations, 0
+after the 21st, then three antenna rounds (27 nets, then 7, then 2) to 0
+violations and 0 antenna nets, and 0 conflicts with the H-tree's wires. Its
+extracted wires read::
+
+    ECO routed, before the second round, slow: setup 0.090 ns, hold 0.348 ns
+    ECO routed, before the second round, fast: setup 3.999 ns, hold 0.043 ns
+
+The second round split 23 clock leaves and 20 long nets (24 buffers),
+resized 3 cells and added 2 buffers for 8 slew violations, and routed 119
+nets around 55 cells: 6,751 violations after the first iteration, 0 after the
+19th.
 
 Not done
 --------

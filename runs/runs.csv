@@ -101,6 +101,8 @@ fulvetta_xbar_mutants_copy_e,8862db1,fulvetta_xbar,bench coverage and mutants,,,
 port_agent_copy_e,215909d,port_agent,sign-off,1.261,0,0.099,0,0,243091,"the partition's sign-off inside the make signoff of fulvetta_xbar_copy_e (clone of copy_b at 215909d, partition build of copy_a not rebuilt): SIGNOFF PASS, 28 passed (lock N/A in the clone)"
 port_agent_8862,8862db1,port_agent,sign-off,1.261,0,0.099,0,0,243091,"signoff run signoff/port_agent.toml in the clone of copy_e at 7a28a4e (bench of 8862db1) on the same partition build, --out pa_signoff_8862, -j 4: SIGNOFF PASS, 28 passed; mutants 30 of 30 and 20 of 20, lines 100% branches 99.49%, power 17.49995 mW"
 port_agent_8862_record,14df5ff,port_agent,sign-off (record),1.261,0,0.099,0,0,243091,"signoff run signoff/port_agent.toml --record from the working checkout (bench of 8862db1) with build linked to the build of run fulvetta_xbar_copy_e, HOME set, --out pa_record_8862, -j 4: SIGNOFF PASS, 28 passed (lock passes; record N/A, the figures written); runs/signoff.csv changes only the partition's power, 17.4923 to 17.4999 mW, from the new bench's activity"
-fulvetta_xbar_copy_e,215909d,fulvetta_xbar,ECO (running),-0.244,,0.009,0,,,"make signoff of 215909d in the clone of copy_b (partition build of copy_a, not rebuilt), from synthesis: placement 501 s, worst slack +0.51 ns; tree repair +0.100 ns setup at ss; global route 887 s, -0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets; detailed route 4460 s, 0 violations, 3 antenna nets; routed wires before the ECO's repair -0.244 ns setup at ss and +0.009 ns hold at ff (the figures of this row); the ECO's route fell from 22796 violations to 1193 in 12 iterations, mostly met1 shorts in the crossbar south of the die center, and to 11 by the 31st, unchanged through the 38th; running when this row was written; record runs/config_copy_repair.rst"
+fulvetta_xbar_copy_e,215909d,fulvetta_xbar,ECO (stopped),-0.244,,0.009,0,,,"make signoff of 215909d in the clone of copy_b (partition build of copy_a, not rebuilt), from synthesis: placement 501 s, worst slack +0.51 ns; tree repair +0.100 ns setup at ss; global route 887 s, -0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets; detailed route 4460 s, 0 violations, 3 antenna nets; routed wires before the ECO's repair -0.244 ns setup at ss and +0.009 ns hold at ff (the figures of this row); the ECO's route fell from 22796 violations to 1193 in 12 iterations, mostly met1 shorts in the crossbar south of the die center, and to 11 by the 31st, unchanged through the 38th; stopped there by the end of a session, before the stage wrote its database; continued from its routed database as fulvetta_xbar_copy_f; record runs/config_copy_repair.rst"
 fulvetta_xbar_copy_e_cdc,ff209ad,fulvetta_xbar,crossings (scratch),,,,,,,signoff run --only crossings with a scratch copy of signoff/fulvetta_xbar.toml (outside the repository) that names copy_e's 5_2_route.odb: 7 of 7 items pass; does not count for sign-off
 fulvetta_xbar_copy_e_eco_scratch,ff209ad,fulvetta_xbar,ECO (scratch),,,,,,,"scratch sessions outside the repository at 4 and 6 threads: eco.tcl cut before its route on copy_e's routed database and SPEF, then a detailed route of 3 iterations with a DRC report each (stopped in the third): 11868 and 10369 violations as in the stage; 8799 of 10369 in x 1000 to 1400 um, y 600 to 1000 um, with 46 new buf_8 split buffers, 1039 of the 2170 nets without wires and 49% cell area there"
+fulvetta_xbar_copy_e_eco_margin,ff209ad,fulvetta_xbar,ECO (scratch),,,,,,,"scratch sessions outside the repository at 4 threads on copy_e's routed database and SPEF: eco.tcl cut before its route with one setting changed, then 2 iterations of a detailed route with a report each: no split (repair_design 534 slew violations, 1184 nets to route, 15451 and 5970 violations, 3416 of them in x 1100 to 1300 um, y 700 to 900 um); split from 0.50 ns (515, 1235 nets, 20202 after iteration 0, stopped); split from 0.50 ns and slew margin 10% (92, 380 nets, 5432 and 2263, 1590 there); split from 0.45 ns and margin 10% (29, 432 nets, stopped before its route, then run as the stage of fulvetta_xbar_copy_f); does not count for sign-off; record runs/config_copy_repair.rst"
+fulvetta_xbar_copy_f,ec87b9e,fulvetta_xbar,ECO round 2 (running),0.090,,0.043,0,0,,"make signoff of ec87b9e in the clone of copy_e, from the ECO stage on copy_e's routed database: ECO 5230 s at 8 threads (111 long nets split by 114 buffers, repair_design 29 slew violations and 22 cells resized, 432 nets routed around 222 cells, 7128 to 0 violations in 22 iterations, antenna rounds 27 then 7 then 2 nets to 0, 0 H-tree conflicts); setup +0.090 ns at ss and hold +0.043 ns at ff on its extracted wires (the figures of this row); second round: 23 clock leaves split, 20 long nets split by 24 buffers, 119 nets routed around 55 cells, 6751 to 0 violations in 20 iterations, then antenna rounds; running when this row was written; record runs/config_copy_repair.rst"
