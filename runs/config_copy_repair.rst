@@ -365,16 +365,14 @@ Not done
 --------
 
 * Neither level has been signed off on the RTL of 215909d from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_e`` was in the route of its ECO stage
-  when this record was written (11 violations after 38 of its 64 iterations,
-  unchanged for the last 8), so its
-  second and third repair rounds, the top's sign-off, the views and the
-  project's own checks had not run. Its ``make signoff`` carries on from the
-  last stage that wrote its database, since every stage reruns only when its
-  inputs' content changes.
-* No change was made for the ECO's slow route in the crossbar. Keeping the
-  split buffers out of that box, or splitting fewer nets there, was not
-  tried.
+  signoff``. Run ``fulvetta_xbar_copy_f`` was in its second repair round
+  when this record was written, so its third round, the top's sign-off,
+  the views and the project's own checks had not run. Its ``make signoff``
+  carries on from the last stage that wrote its database, since every stage
+  reruns only when its inputs' content changes.
+* The ECO's slow route in the crossbar was met by the repair's slew margin
+  alone. Keeping the split buffers out of that square was not tried; the
+  scratch session without the split shows that they were not the main cause.
 * The partition's layout was not rebuilt for the repair: runs
   ``fulvetta_xbar_copy_b``, ``_copy_d`` and ``_copy_e`` use the partition build of run
   ``fulvetta_xbar_copy_a``, whose stages repeat release 1.0's.
