@@ -356,23 +356,51 @@ extracted wires read::
     ECO routed, before the second round, slow: setup 0.090 ns, hold 0.348 ns
     ECO routed, before the second round, fast: setup 3.999 ns, hold 0.043 ns
 
-The second round split 23 clock leaves and 20 long nets (24 buffers),
-resized 3 cells and added 2 buffers for 8 slew violations, and routed 119
-nets around 55 cells: 6,751 violations after the first iteration, 0 after the
-19th.
+The second round (8,548 s) split 23 clock leaves and 20 long nets (24
+buffers), resized 3 cells and added 2 buffers for 8 slew violations, and
+routed 119 nets around 55 cells: 6,751 violations after the first iteration,
+0 after the 19th, then two antenna rounds (11 nets, then 4) to 0 violations,
+0 antenna nets, 0 open nets and 0 conflicts with the H-tree's wires. The
+third round read on those wires::
+
+    second round routed, before the third, slow: setup 0.090 ns, hold 0.351 ns
+    second round routed, before the third, fast: setup 4.011 ns, hold 0.051 ns
+
+It found 12 nets with a pin above 0.45 ns at ss, sized up 2 drivers, put 15
+repeaters on 9 nets (one of them the H-tree's ``htree_branch_east``, and two
+``buf_8`` in or beside the crowded square of the crossbar), and read +0.001
+ns of setup at ss with the repeaters' nets on placement estimates. Its route
+of 32 nets around 17 cells began at 5,337 violations and fell slowly: 3,216,
+2,943, 2,469, 2,123, 2,095, 2,038, 1,712 and 1,601 after the 9th iteration,
+about five minutes each, with the processor time close to the elapsed time.
+The release's third round routed 15 nets in a stage of 780 s. A scratch
+session (``eco3.tcl`` cut before its route on this run's second-round
+database, then two iterations with a report each) repeated the counts, 5,337
+and 3,216, and in the second report 2,219 of the 3,216 violations lie in x =
+1,150 to 1,250 um, y = 750 to 850 um (2,329 of all are on met1), on the
+crossbar's repair nets (``u_data_crossbar/net22320``, ``net21698``, ``net22354``) and on
+``u_data_crossbar/net19854``, whose new repeater stands at (1,259.9, 797.6)
+um. It is the same spot as in the ECO stage's route: a route that takes a
+net apart there is slow whatever the stage. The cause is likely the
+placement of the crossbar's center, which the repair stages, with every
+other cell locked, do not change; that was not measured.
 
 Not done
 --------
 
 * Neither level has been signed off on the RTL of 215909d from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_f`` was in its second repair round
-  when this record was written, so its third round, the top's sign-off,
-  the views and the project's own checks had not run. Its ``make signoff``
+  signoff``. Run ``fulvetta_xbar_copy_f`` was in the route of its third
+  repair round when this record was written, so the top's sign-off, the
+  views and the project's own checks had not run. Its ``make signoff``
   carries on from the last stage that wrote its database, since every stage
   reruns only when its inputs' content changes.
 * The ECO's slow route in the crossbar was met by the repair's slew margin
   alone. Keeping the split buffers out of that square was not tried; the
   scratch session without the split shows that they were not the main cause.
+  Nothing was changed for the crowded spot at x = 1,150 to 1,250 um, y =
+  750 to 850 um itself: the third round's route meets it again, and
+  neither a placement density or padding limit there nor keeping the
+  third round's repeaters out of it was tried.
 * The partition's layout was not rebuilt for the repair: runs
   ``fulvetta_xbar_copy_b``, ``_copy_d`` and ``_copy_e`` use the partition build of run
   ``fulvetta_xbar_copy_a``, whose stages repeat release 1.0's.
