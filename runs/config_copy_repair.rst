@@ -371,8 +371,10 @@ repeaters on 9 nets (one of them the H-tree's ``htree_branch_east``, and two
 ``buf_8`` in or beside the crowded square of the crossbar), and read +0.001
 ns of setup at ss with the repeaters' nets on placement estimates. Its route
 of 32 nets around 17 cells began at 5,337 violations and fell slowly: 3,216,
-2,943, 2,469, 2,123, 2,095, 2,038, 1,712 and 1,601 after the 9th iteration,
-about five minutes each, with the processor time close to the elapsed time.
+2,943, 2,469, 2,123, 2,095, 2,038, 1,712 and 1,601 after the 8th iteration,
+about five minutes each, with the processor time close to the elapsed time,
+then faster: 487 after the 10th, 27 after the 13th and 0 after the 21st. The
+stage was in its first antenna round when this record was written.
 The release's third round routed 15 nets in a stage of 780 s. A scratch
 session (``eco3.tcl`` cut before its route on this run's second-round
 database, then two iterations with a report each) repeated the counts, 5,337
@@ -389,8 +391,8 @@ Not done
 --------
 
 * Neither level has been signed off on the RTL of 215909d from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_f`` was in the route of its third
-  repair round when this record was written, so the top's sign-off, the
+  signoff``. Run ``fulvetta_xbar_copy_f`` was in the antenna rounds of its
+  third repair round when this record was written, so the top's sign-off, the
   views and the project's own checks had not run. Its ``make signoff``
   carries on from the last stage that wrote its database, since every stage
   reruns only when its inputs' content changes.
