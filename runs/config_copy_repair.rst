@@ -374,7 +374,8 @@ of 32 nets around 17 cells began at 5,337 violations and fell slowly: 3,216,
 2,943, 2,469, 2,123, 2,095, 2,038, 1,712 and 1,601 after the 8th iteration,
 about five minutes each, with the processor time close to the elapsed time,
 then faster: 487 after the 10th, 27 after the 13th and 0 after the 21st. The
-stage was in its first antenna round when this record was written.
+stage was in its antenna rounds when the run stopped, before the stage wrote
+its database.
 The release's third round routed 15 nets in a stage of 780 s. A scratch
 session (``eco3.tcl`` cut before its route on this run's second-round
 database, then two iterations with a report each) repeated the counts, 5,337
@@ -385,17 +386,79 @@ crossbar's repair nets (``u_data_crossbar/net22320``, ``net21698``, ``net22354``
 um. It is the same spot as in the ECO stage's route: a route that takes a
 net apart there is slow whatever the stage. The cause is likely the
 placement of the crossbar's center, which the repair stages, with every
-other cell locked, do not change; that was not measured.
+other cell locked, do not change; the next section gives the crowding
+measured there.
+
+Clean run of c48682c
+--------------------
+
+Run ``fulvetta_xbar_copy_f`` stopped in its third round's antenna rounds, and
+its build folder, with the databases of both copy runs, is no longer on the
+machine. Runs ``port_agent_clean_c48682c`` and ``fulvetta_xbar_clean_c48682c``
+are one ``make signoff`` in a clean clone of c48682c, with an empty build
+folder. The stage inputs of c48682c are those of ec87b9e, and up to the
+detailed route those of 215909d.
+
+The partition was rebuilt from synthesis (18,686 cells) to its views in about
+1,840 s, detailed route 1,319 s. Its sign-off inside the ``make signoff``
+gave::
+
+    SIGNOFF PASS port_agent: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+at +1.2607 ns of setup at ss, +0.0989 ns of hold at ff and 17.5 mW, the
+figures of release 1.0 but for power (the lock check reads N/A in a clone).
+
+The top printed, stage by stage, the figures of runs ``fulvetta_xbar_copy_e``
+and ``_copy_f``::
+
+    after the tree and repair, slow: setup 0.100 ns, hold 0.429 ns
+    after global route, slow: setup -0.380 ns, hold 0.415 ns
+    after global route, fast: setup 3.982 ns, hold 0.056 ns
+    routed, before repair, slow: setup -0.244 ns, hold 0.279 ns
+    routed, before repair, fast: setup 3.995 ns, hold 0.009 ns
+    ECO routed, before the second round, slow: setup 0.090 ns, hold 0.348 ns
+    ECO routed, before the second round, fast: setup 3.999 ns, hold 0.043 ns
+
+Placement took 521 s, global route 942 s (4 antenna nets left), the
+detailed route 5,054 s (0 violations, 3 antenna nets) and the ECO stage
+5,647 s. The ECO's route went through the same counts as that of run
+``fulvetta_xbar_copy_f`` (7,128, 2,844, 2,511 and 1,382 after the first four
+iterations, 0 after the 21st), then three antenna rounds (51, 10 and 2
+antenna violations found) to 0 violations, 0 antenna nets and 0 conflicts
+with the H-tree's wires.
+The second round, which began at 18:05, split the same 23 clock leaves and 20
+long nets (24 buffers) and routed 119 nets around 55 cells, with the counts of
+run ``fulvetta_xbar_copy_f``: 6,751, 3,348, 2,955 and 2,351 violations after
+the first four iterations and 0 after the 19th, at about 19:20. It was in its
+first antenna round (22 antenna violations found) at 19:30, when this record
+was written. The third round, fill, the top's sign-off, the hand-off views and
+the project's own checks had not run. On the stage times of this run and of
+run ``fulvetta_xbar_copy_f``, the whole ``make signoff`` of the repaired top
+takes about eight hours, against 6.0 for release 1.0; the repair rounds'
+routes through the crowded spot below make the difference.
+
+The crowded spot of the repair rounds' routes was measured on this run's
+global route database in a scratch session outside the repository (cell
+area and pins per 50 um bin from the database, and nets per bin and layer
+from the global route guides). The bins of x = 1,150 to 1,250 um, y = 750 to
+850 um hold 0.50 to 0.56 of their area in cells, not the most of the die
+(up to 0.78 elsewhere), but 480 to 573 pins per 1,000 um2 against a median
+of 309 over the bins that are more than a fifth full, and 350 to 391 nets
+per bin on met1, 139 to 149 on met3 and 59 to 65 on met4 against the die's
+99th percentiles of 374, 129 and 59. The square is short of tracks on every
+layer at once: the crossbar's small cells with many pins, and the lanes
+that cross it above them. A net that a repair round takes apart there is
+routed again through both.
 
 Not done
 --------
 
-* Neither level has been signed off on the RTL of 215909d from one ``make
-  signoff``. Run ``fulvetta_xbar_copy_f`` was in the antenna rounds of its
-  third repair round when this record was written, so the top's sign-off, the
-  views and the project's own checks had not run. Its ``make signoff``
-  carries on from the last stage that wrote its database, since every stage
-  reruns only when its inputs' content changes.
+* The top has not been signed off on the RTL of 215909d. Run
+  ``fulvetta_xbar_clean_c48682c`` was in the antenna rounds of its second
+  repair round when this record was written, so the third round, the top's
+  sign-off, the views and the project's own checks had not run on it.
+  Its ``make signoff`` carries on from the last stage that wrote its
+  database, since every stage reruns only when its inputs' content changes.
 * The ECO's slow route in the crossbar was met by the repair's slew margin
   alone. Keeping the split buffers out of that square was not tried; the
   scratch session without the split shows that they were not the main cause.
@@ -403,9 +466,6 @@ Not done
   750 to 850 um itself: the third round's route meets it again, and
   neither a placement density or padding limit there nor keeping the
   third round's repeaters out of it was tried.
-* The partition's layout was not rebuilt for the repair: runs
-  ``fulvetta_xbar_copy_b``, ``_copy_d`` and ``_copy_e`` use the partition build of run
-  ``fulvetta_xbar_copy_a``, whose stages repeat release 1.0's.
 * The crossings check was run on the global route database of
   ``fulvetta_xbar_copy_b`` with a scratch copy of the sign-off configuration
   that named that database (7 of 7 items pass, the reset pins listed as
