@@ -430,7 +430,7 @@ The second round, which began at 18:05, split the same 23 clock leaves and 20
 long nets (24 buffers) and routed 119 nets around 55 cells, with the counts of
 run ``fulvetta_xbar_copy_f``: 6,751, 3,348, 2,955 and 2,351 violations after
 the first four iterations and 0 after the 19th, at about 19:20. It was in its
-first antenna round (22 antenna violations found) at 19:30, when this record
+first antenna round (22 antenna violations found) at 19:25, when this record
 was written. The third round, fill, the top's sign-off, the hand-off views and
 the project's own checks had not run. On the stage times of this run and of
 run ``fulvetta_xbar_copy_f``, the whole ``make signoff`` of the repaired top
