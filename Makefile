@@ -6,7 +6,7 @@ SHELL := /bin/bash
 THREADS := 4
 export THREADS
 
-.PHONY: all bench mutants model test-model early ci lock signoff
+.PHONY: all bench mutants bench-faults bench-faults-fail model test-model early ci lock signoff
 
 all: bench
 
@@ -19,6 +19,22 @@ bench:
 # bench, then mutants
 mutants:
 	signoff run signoff/fulvetta_xbar.toml --only lock,design,bench,mutants
+
+# build the bench on each one-line RTL fault of tests/cases/bench_faults.txt, which the mutants'
+# draw does not hold; every named run must pass on the RTL as it stands and fail on its fault
+bench-faults:
+	python3 scripts/bench_faults.py --cases tests/cases/bench_faults.txt --out build/bench_faults \
+	    --threads $(THREADS)
+
+# the same script must report a miss for a change that no run can see
+bench-faults-fail:
+	@mkdir -p build/logs; set -o pipefail; \
+	if python3 scripts/bench_faults.py --cases tests/cases/bench_faults_unseen.txt \
+	    --out build/bench_faults_unseen --threads $(THREADS) | tee build/logs/bench_faults_unseen.log; then \
+	    echo "bench-faults-fail: the script passed a change that no run can see"; exit 1; fi; \
+	grep -q "MISS rtl/ordering_point.sv:478: run +test=latency passes" build/logs/bench_faults_unseen.log || \
+	    { echo "bench-faults-fail: the script did not fail on the unseen change"; exit 1; }; \
+	echo "bench-faults-fail: the script reported the unseen change as a miss, as it must"
 
 # model-check the protocol and the ordering pipeline (outside CI)
 model:

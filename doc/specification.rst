@@ -1195,7 +1195,12 @@ Testbench runs
        snoop_latency_cycles`` and ``FIGURE return_latency_cycles``. The snoop
        latency is measured at every snooped core and the worst is taken. The
        return latency is measured only for reads whose data came from the
-       target
+       target. Then, for each snooped port and each target of the line, Dirty
+       data of a line reaches a port while the other target returns four held
+       lines to that port. The Dirty answer must fall inside that target's
+       16 beats at the pins, and each of the target's response credits must
+       come back after the same delay as in every other trial, so none of its
+       returns waited at the port's lanes behind the Dirty data
    * - ``sweep``
      - Target latency from 16 down to 1 and answer time from 0 up to 8. Each
        return latency is compared with the general formula of the port

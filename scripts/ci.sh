@@ -46,6 +46,11 @@ step bench verdict build/ci/bench.log run signoff/fulvetta_xbar.toml --only lock
 step coverage verdict build/ci/coverage.log run signoff/fulvetta_xbar.toml --only lock,design,bench,coverage -j "$threads" \
     --out build/ci/coverage
 
+# the bench on one-line RTL faults outside the mutants' draw, and the script rejecting a change
+# that no run can see
+step bench-faults make --no-print-directory THREADS="$threads" bench-faults
+step bench-faults-fail make --no-print-directory THREADS="$threads" bench-faults-fail
+
 # reference model
 step reference-model python3 -m pytest -q tests/model
 

@@ -728,6 +728,11 @@ module tb_core_model
 
       // Answer beat taken
       if (srsp_fire) begin
+        if (answer_resp[1]) begin
+          if (answer_beat == 0)
+            dirty_answer_first[INDEX] = cycle;
+          dirty_answer_last[INDEX] = cycle;
+        end
         answer_beat++;
         answer_present = 0;
         if (answer_beat == answer_beats)

@@ -509,6 +509,10 @@ package tb_fulvetta_pkg;
   longint shared_reads = 0;
   longint answers_after_beats = 0;
 
+  // Cycles of the first and last beats of each core's latest Dirty answer at its pins
+  longint dirty_answer_first [4] = '{default: 0};
+  longint dirty_answer_last [4] = '{default: 0};
+
   // A read that must never be answered (tag entry with a double error)
   longint expect_lost_line = -1;
 
@@ -543,6 +547,16 @@ package tb_fulvetta_pkg;
   bit target_held_lines [longint];
 
   longint target_stall_cycles [2] = '{default: 0};
+
+  // While the bench watches a target, the target model times every response
+  // credit against the beat that it returns (credits come back in beat order)
+  bit target_credit_watch [2] = '{default: 0};
+  int target_credit_delay_min [2] = '{default: 0};
+  int target_credit_delay_max [2] = '{default: 0};
+  int target_credit_count [2] = '{default: 0};
+  int target_watched_beats [2] = '{default: 0};
+  longint target_watch_first_beat [2] = '{default: 0};
+  longint target_watch_last_beat [2] = '{default: 0};
   longint target_reads [2] = '{default: 0};
   longint target_writes [2] = '{default: 0};
   int target_outstanding [2] = '{default: 0};

@@ -952,6 +952,106 @@ module tb_fulvetta_xbar;
     note($sformatf("%0d snoops and %0d returns measured", snoop_latency_count, return_latency_count));
     $display("FIGURE snoop_latency_cycles %0d", snoop_latency_worst);
     $display("FIGURE return_latency_cycles %0d", return_latency_worst);
+    dirty_lane_trials();
+  endtask
+
+  // Each port has one inbound lane per target, which Dirty data of that
+  // target's lines shares. Dirty data of a line of target t therefore never
+  // takes the lane of the other target u: while it reaches a port, u's
+  // returns to that port move at once, and every one of u's response
+  // credits comes back after the same delay. One trial for each snooped
+  // port and each target of the Dirty line, so that Dirty data sent on the
+  // wrong lane fails whichever lane it takes.
+  task automatic dirty_lane_trials();
+    longint dirty_line;
+    longint stream [$];
+    longint start;
+    longint snoops_before;
+    longint dirty_before;
+    int requester;
+    int other;
+    int trial;
+    int delay;
+    note("latency: Dirty data of one target's line reaches a port while the other target streams 4 lines to it");
+    target_latency = '{4, 4};
+    delay = -1;
+    trial = 0;
+    for (int snooped = 0; snooped < 4; snooped++) begin
+      for (int t = 0; t < 2; t++) begin
+        requester = (snooped + 1 + t) % 4;
+        other = 1 - t;
+        dirty_line = (t == 0 ? TARGET0_LINES : TARGET1_LINES) + 64'h600 + longint'(trial);
+        push_command(snooped, CMD_WRITE, dirty_line);
+        wait_idle("dirty lane: own the line");
+
+        // Four reads of the other target, held there
+        stream.delete();
+        for (int k = 0; k < 4; k++) begin
+          stream.push_back((other == 0 ? TARGET0_LINES : TARGET1_LINES) + 64'h640 + longint'(trial * 4 + k));
+          target_held_lines[stream[k]] = 1;
+          push_command(requester, CMD_READ_SHARED, stream[k]);
+        end
+        start = cycle;
+        while (target_outstanding[other] < 4) begin
+          @(posedge clk);
+          if (cycle - start > 300)
+            fail($sformatf("dirty lane: target %0d did not take the four reads of core %0d", other, requester));
+        end
+        wait_cycles(20);
+
+        // Watch the other target, read the Dirty line, release the stream
+        // when the snooped core takes its snoop
+        target_credit_count[other] = 0;
+        target_watched_beats[other] = 0;
+        target_credit_watch[other] = 1;
+        snoops_before = snoops_taken[snooped];
+        dirty_before = answers_dirty;
+        push_command(requester, CMD_READ_SHARED, dirty_line);
+        start = cycle;
+        while (snoops_taken[snooped] == snoops_before) begin
+          @(posedge clk);
+          if (cycle - start > 300)
+            fail($sformatf("dirty lane: core %0d took no snoop for %s", snooped, line_text(dirty_line)));
+        end
+        foreach (stream[k])
+          target_held_lines.delete(stream[k]);
+        wait_idle("dirty lane trial", 2000);
+        target_credit_watch[other] = 0;
+
+        note($sformatf("Dirty line of target %0d from core %0d to core %0d, Dirty beats at cycles %0d to %0d, target %0d beats at %0d to %0d, credit delay %0d to %0d",
+                       t, snooped, requester, dirty_answer_first[snooped], dirty_answer_last[snooped], other,
+                       target_watch_first_beat[other], target_watch_last_beat[other],
+                       target_credit_delay_min[other], target_credit_delay_max[other]));
+        if (answers_dirty != dirty_before + 1)
+          fail($sformatf("dirty lane: core %0d did not answer %s Dirty", snooped, line_text(dirty_line)));
+        else if (target_watched_beats[other] != 16 || target_credit_count[other] != 16)
+          fail($sformatf("dirty lane: target %0d sent %0d watched beats and got %0d credits back, not 16", other,
+                         target_watched_beats[other], target_credit_count[other]));
+        else if (dirty_answer_first[snooped] < target_watch_first_beat[other]
+                 || dirty_answer_last[snooped] >= target_watch_last_beat[other])
+          fail($sformatf("dirty lane: the Dirty answer of core %0d fell outside target %0d's stream", snooped,
+                         other));
+        else if (target_credit_delay_max[other] != target_credit_delay_min[other])
+          fail($sformatf("dirty lane: a return of target %0d to port %0d waited behind Dirty data of target %0d's line (credit delay %0d to %0d cycles)",
+                         other, requester, t, target_credit_delay_min[other], target_credit_delay_max[other]));
+        else if (delay >= 0 && target_credit_delay_min[other] != delay)
+          fail($sformatf("dirty lane: target %0d's credit delay was %0d cycles, %0d in the first trial", other,
+                         target_credit_delay_min[other], delay));
+        if (delay < 0)
+          delay = target_credit_delay_min[other];
+
+        // Leave every cache clean for the next trial
+        foreach (stream[k])
+          push_command(requester, CMD_EVICT, stream[k]);
+        push_command(requester, CMD_EVICT, dirty_line);
+        push_command(snooped, CMD_EVICT, dirty_line);
+        wait_idle("dirty lane: evict");
+        trial++;
+      end
+    end
+    target_latency = '{16, 16};
+    note($sformatf("in %0d trials no return waited behind Dirty data of the other target's line, credit delay %0d cycles",
+                   trial, delay));
   endtask
 
   // ---------------------------------------------------------------------

@@ -61,6 +61,9 @@ module tb_target_model
   int write_return = 0;
   int startup = 0;
 
+  // Send cycles of the watched beats whose credits have not come back
+  longint watch_sent [$];
+
   function automatic void clear_all();
     input_queue.delete();
     line_outstanding.delete();
@@ -207,6 +210,7 @@ module tb_target_model
 
   always @(posedge clk) begin
     int pick;
+    int delay;
     logic [71:0] beat;
     if (!rst_n) begin
       clear_all();
@@ -224,6 +228,20 @@ module tb_target_model
       end
 
       // Incoming transfers
+      if (!target_credit_watch[INDEX])
+        watch_sent.delete();
+      if (rsp_credit && target_credit_watch[INDEX]) begin
+        if (watch_sent.size() == 0)
+          fail($sformatf("%s got a response credit for no watched beat", name()));
+        else begin
+          delay = int'(cycle - watch_sent.pop_front());
+          if (target_credit_count[INDEX] == 0 || delay < target_credit_delay_min[INDEX])
+            target_credit_delay_min[INDEX] = delay;
+          if (target_credit_count[INDEX] == 0 || delay > target_credit_delay_max[INDEX])
+            target_credit_delay_max[INDEX] = delay;
+          target_credit_count[INDEX]++;
+        end
+      end
       if (rsp_credit) begin
         response_balance++;
         if (response_balance > RESPONSE_CREDITS)
@@ -268,6 +286,13 @@ module tb_target_model
             target_flipped[current.line * 4 + send_beat] = beat;
             target_inject_count[INDEX]--;
           end
+        end
+        if (target_credit_watch[INDEX]) begin
+          if (target_watched_beats[INDEX] == 0)
+            target_watch_first_beat[INDEX] = cycle;
+          target_watch_last_beat[INDEX] = cycle;
+          target_watched_beats[INDEX]++;
+          watch_sent.push_back(cycle);
         end
         rsp_valid <= 1;
         rsp_tag <= current.tag;
