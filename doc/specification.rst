@@ -1286,8 +1286,8 @@ the partition's pins directly. It models the core and the center and checks
 every request on ``xbar_req`` against the request that the core sent with the
 same ID (opcode, line, slot kind, all four beats in for a WriteBack), and that
 none leaves twice or without a request credit. It also checks the outbound
-write beats, retires and responses. It is run by hand with ``+seed=1`` to
-``+seed=3`` and is not yet listed in the partition's sign-off configuration.
+write beats, retires and responses. The partition's sign-off configuration
+runs it with ``+seed=1`` to ``+seed=3`` beside the top's bench.
 
 Models and other checks
 ^^^^^^^^^^^^^^^^^^^^^^^

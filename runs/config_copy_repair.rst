@@ -430,8 +430,9 @@ The second round, which began at 18:05, split the same 23 clock leaves and 20
 long nets (24 buffers) and routed 119 nets around 55 cells, with the counts of
 run ``fulvetta_xbar_copy_f``: 6,751, 3,348, 2,955 and 2,351 violations after
 the first four iterations and 0 after the 19th, at about 19:20. It was in its
-first antenna round (22 antenna violations found) at 19:25, when this record
-was written. The third round, fill, the top's sign-off, the hand-off views and
+first antenna round (22 antenna violations found) at 19:25. The run stopped
+in those antenna rounds, before the round wrote its database, and its build
+folder is no longer on the machine. The third round, fill, the top's sign-off, the hand-off views and
 the project's own checks had not run. On the stage times of this run and of
 run ``fulvetta_xbar_copy_f``, the whole ``make signoff`` of the repaired top
 takes about eight hours, against 6.0 for release 1.0; the repair rounds'
@@ -454,11 +455,11 @@ Not done
 --------
 
 * The top has not been signed off on the RTL of 215909d. Run
-  ``fulvetta_xbar_clean_c48682c`` was in the antenna rounds of its second
-  repair round when this record was written, so the third round, the top's
-  sign-off, the views and the project's own checks had not run on it.
-  Its ``make signoff`` carries on from the last stage that wrote its
-  database, since every stage reruns only when its inputs' content changes.
+  ``fulvetta_xbar_clean_c48682c`` stopped in the antenna rounds of its
+  second repair round, so the third round, the top's sign-off, the views
+  and the project's own checks did not run on it, and its build folder is
+  no longer on the machine. A new ``make signoff`` starts from an empty
+  build folder.
 * The ECO's slow route in the crossbar was met by the repair's slew margin
   alone. Keeping the split buffers out of that square was not tried; the
   scratch session without the split shows that they were not the main cause.

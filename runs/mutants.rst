@@ -722,3 +722,79 @@ the register block clears its own arm in every cycle after one in which
 
 Gate simulation of the top was not run for these changes; the top's sign-off
 runs it.
+
+Dirty data on the wrong lane
+----------------------------
+
+Of the one-line RTL faults found outside the mutants' draw, one passed every
+run: ``rtl/ordering_point.sv`` line 494, ``snp_target[port] <=
+grant_target;`` replaced by ``;``. The snoop then carries no target, and each
+snooped port's Dirty data takes one fixed lane at the requester whatever the
+target of its line. *Fulvetta-XBAR specification* ("Port agent", inbound
+lanes) gives each port one inbound lane per target, which Dirty data of that
+target's lines shares by round-robin.
+
+With the fault the line still arrives whole in every run, so no data check
+fails: when both lanes bring a beat of one slot in the same cycle, the return
+buffer stores lane 0's, and with the fault that is always the Dirty beat. What changes is the lane that waits: a Dirty transfer of a line of
+target 1 on lane 0 makes target 0's returns to that port wait, while target 1's
+go on. No run had Dirty data of one target's line reach a port while the other
+target streamed to the same port, and no run timed a target's returns there.
+
+The ``latency`` run now ends with 8 trials, one for each snooped port and each
+target of the Dirty line. Core *s* owns the line. The requester's four reads
+of the other target are held in that target until core *s* takes its snoop
+for the requester's read of the Dirty line, and are then returned as 16 beats.
+The target model times each response credit against the beat that it returns
+(credits come back in beat order). A trial fails if core *s* does not answer
+Dirty, if the Dirty answer's beats at core *s*'s pins fall outside the
+target's 16 beats, if the delays within the trial differ, or if they differ
+from the first trial's. The check is written from the specification's lane
+rule and the response buffer's credit loop ("Credit loops and tags"), not from
+the RTL.
+
+``make bench-faults`` (``scripts/bench_faults.py``) builds the bench with
+Verilator on the RTL as it stands and once for each case of
+``tests/cases/bench_faults.txt`` on a copy with that line changed, and CI runs
+it. A case is caught only when its named run fails with its own message; a
+build that stops, a pass, another failure or a time-out is a miss. ``make
+bench-faults-fail`` gives the script a changed comment, which no run can see,
+and must see it reported as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Result
+   * - ``bench_faults_lane`` (``make bench-faults``, on the files of
+       fa0c755 before that commit)
+     - The ``latency`` run passes on the RTL: credit delay 5 cycles in all
+       8 trials, the Dirty beats 2 to 5 cycles after the target's first
+       beat. On the fault it fails in the second trial (Dirty line of target
+       1 from core 0 to core 2): ``a return of target 0 to port 2 waited
+       behind Dirty data of target 1's line (credit delay 5 to 9 cycles)``.
+       2 min 41 s
+   * - ``bench_faults_unseen`` (``make bench-faults-fail``)
+     - The script reports the changed comment as a miss and exits with
+       status 1, as it must. 2 min 20 s
+   * - ``fulvetta_xbar_mutants_lane``
+     - ``signoff run signoff/fulvetta_xbar.toml --only
+       design,bench,coverage,mutants``: bench 16 of 16, lines 100%,
+       branches 99.03%, mutants 29 of 30 and 18 of 20, with the same three
+       survivors as before (``config_sync.sv:119`` and
+       ``ordering_point.sv:414`` twice). The 12 runs take 6.8 s together
+   * - ``port_agent_mutants_lane``
+     - The same for ``port_agent``: bench 15 of 15, lines 100%, branches
+       99.49%, mutants 30 of 30 and 20 of 20
+
+Scratch Verilator builds outside the repository, with line 494 changed in
+other ways, were also run. With the lane stuck at 1, or inverted, the
+``latency`` run fails in its first trial on the data check (``data is not the
+latest value``, the Dirty line of target 0 read by core 1): the target's beat
+on lane 0 then wins over the Dirty beat on lane 1 when both reach one slot in
+the same cycle. The fault above, run with ``+verilator+seed`` 1 to 5, failed
+the same trial each time.
+
+Not run: gate simulation of the new trials, which the top's sign-off runs on
+the synthesized and final netlists.

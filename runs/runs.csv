@@ -107,4 +107,8 @@ fulvetta_xbar_copy_e_eco_scratch,ff209ad,fulvetta_xbar,ECO (scratch),,,,,,,"scra
 fulvetta_xbar_copy_e_eco_margin,ff209ad,fulvetta_xbar,ECO (scratch),,,,,,,"scratch sessions outside the repository at 4 threads on copy_e's routed database and SPEF: eco.tcl cut before its route with one setting changed, then 2 iterations of a detailed route with a report each: no split (repair_design 534 slew violations, 1184 nets to route, 15451 and 5970 violations, 3416 of them in x 1100 to 1300 um, y 700 to 900 um); split from 0.50 ns (515, 1235 nets, 20202 after iteration 0, stopped); split from 0.50 ns and slew margin 10% (92, 380 nets, 5432 and 2263, 1590 there); split from 0.45 ns and margin 10% (29, 432 nets, stopped before its route, then run as the stage of fulvetta_xbar_copy_f); does not count for sign-off; record runs/config_copy_repair.rst"
 fulvetta_xbar_copy_f,ec87b9e,fulvetta_xbar,ECO round 3 (stopped),0.090,,0.051,0,0,,"make signoff of ec87b9e in the clone of copy_e, from the ECO stage on copy_e's routed database: ECO 5230 s at 8 threads (111 long nets split by 114 buffers, repair_design 29 slew violations and 22 cells resized, 432 nets routed around 222 cells, 7128 to 0 violations in 22 iterations, antenna rounds 27 then 7 then 2 nets to 0, 0 H-tree conflicts; setup +0.090 ns at ss, hold +0.043 ns at ff on its extracted wires); second round 8548 s (23 clock leaves split, 20 long nets split by 24 buffers, 119 nets routed around 55 cells, 6751 to 0 violations in 20 iterations, antenna 11 then 4 nets to 0, 0 open nets; setup +0.090 ns at ss, hold +0.051 ns at ff on its extracted wires, the figures of this row); third round: 12 nets above 0.45 ns at ss, 15 repeaters on 9 nets, 2 drivers sized up, +0.001 ns setup at ss on estimates, 32 nets routed from 5337 violations to 1601 after 9 iterations and to 0 after 22, then antenna rounds, 2219 of 3216 after the second in x 1150 to 1250 um, y 750 to 850 um (scratch session); the run stopped in the third round's antenna rounds, before the stage wrote its database, and its build folder is no longer on the machine; repeated by fulvetta_xbar_clean_c48682c; record runs/config_copy_repair.rst"
 port_agent_clean_c48682c,c48682c,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a clean clone of c48682c with an empty build folder: partition from synthesis (18686 cells) to views in about 1840 s, detailed route 1319 s; its sign-off inside make signoff: SIGNOFF PASS, 28 passed (lock N/A in the clone), setup 1.2607 ns, hold 0.0989 ns, 17.5 mW; record runs/config_copy_repair.rst"
-fulvetta_xbar_clean_c48682c,c48682c,fulvetta_xbar,ECO round 2 (running),0.090,,0.043,0,0,,"the same make signoff: top synthesis, placement 521 s, tree and repair +0.100 ns setup at ss, global route 942 s (-0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets), detailed route 5054 s (0 violations, 3 antenna nets; -0.244 and +0.009 ns before repair), ECO 5647 s (432 nets routed, 7128 to 0 violations after the 21st iteration, antenna rounds to 0; +0.090 ns setup at ss and +0.043 ns hold at ff on its extracted wires, the figures of this row); every printed figure and route count equal to those of fulvetta_xbar_copy_e and _copy_f; second round from 18:05, 6751 to 0 violations after the 19th iteration, in its antenna rounds at 19:25 when this row was written; record runs/config_copy_repair.rst"
+fulvetta_xbar_clean_c48682c,c48682c,fulvetta_xbar,ECO round 2 (stopped),0.090,,0.043,0,0,,"the same make signoff: top synthesis, placement 521 s, tree and repair +0.100 ns setup at ss, global route 942 s (-0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets), detailed route 5054 s (0 violations, 3 antenna nets; -0.244 and +0.009 ns before repair), ECO 5647 s (432 nets routed, 7128 to 0 violations after the 21st iteration, antenna rounds to 0; +0.090 ns setup at ss and +0.043 ns hold at ff on its extracted wires, the figures of this row); every printed figure and route count equal to those of fulvetta_xbar_copy_e and _copy_f; second round from 18:05, 6751 to 0 violations after the 19th iteration, in its antenna rounds at 19:25; the run stopped before the second round wrote its database, and its build folder is no longer on the machine; record runs/config_copy_repair.rst"
+bench_faults_lane,fa0c755,fulvetta_xbar,bench,,,,,,,"make bench-faults on the working tree before fa0c755 (the same files): latency run passes on the RTL (8 Dirty-lane trials, credit delay 5 cycles in each) and fails on rtl/ordering_point.sv:494 replaced by ';' in its second trial (credit delay 5 to 9 cycles); 2 min 41 s; record runs/mutants.rst"
+bench_faults_unseen,fa0c755,fulvetta_xbar,bench,,,,,,,"make bench-faults-fail on the same tree: the script reports a changed comment as a miss and exits 1, as it must; 2 min 20 s; record runs/mutants.rst"
+fulvetta_xbar_mutants_lane,fa0c755,fulvetta_xbar,function,,,,,,,"signoff run --only design,bench,coverage,mutants --out build/s_func on the same tree: bench 16 of 16, lines 100%, branches 99.03%, mutants 29 of 30 and 18 of 20 (survivors config_sync.sv:119 and ordering_point.sv:414 twice); record runs/mutants.rst"
+port_agent_mutants_lane,fa0c755,port_agent,function,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,coverage,mutants --out build/s_func_pa on the same tree: bench 15 of 15, lines 100%, branches 99.49%, mutants 30 of 30 and 20 of 20; record runs/mutants.rst"
