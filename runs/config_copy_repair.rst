@@ -451,15 +451,95 @@ layer at once: the crossbar's small cells with many pins, and the lanes
 that cross it above them. A net that a repair round takes apart there is
 routed again through both.
 
+Clean run of 29978a2
+--------------------
+
+Runs ``port_agent_clean_29978a2`` and ``fulvetta_xbar_clean_29978a2`` are
+one ``make signoff`` in a clean clone of 29978a2, the head of the main
+branch, with an empty build folder and HOME set to a folder of its own. It
+began at 00:26:30. Since c48682c only the bench, the bench's fault script,
+CI, the specification's text, the README and the records changed, so every
+stage input of both levels equals that of run
+``fulvetta_xbar_clean_c48682c``. The partition's sign-off ran the new bench
+(with the Dirty-lane trials of the ``latency`` run) on its final netlist.
+
+The partition was rebuilt from synthesis (18,686 cells) to its views in
+3,141 s (detailed route 2,248 s), and its sign-off inside the ``make
+signoff`` gave::
+
+    SIGNOFF PASS port_agent: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+with bench 15 of 15, gate simulation 24 of 24, LVS 9 of 9 and DRC 3 of 3
+items, at +1.2607 ns of setup at ss, +0.098862 ns of hold at ff and 17.5
+mW, the figures of run ``port_agent_clean_c48682c``.
+
+The top printed, stage by stage, the figures of run
+``fulvetta_xbar_clean_c48682c``::
+
+    after the tree and repair, slow: setup 0.100 ns, hold 0.429 ns
+    after the tree and repair, fast: setup 3.981 ns, hold 0.085 ns
+    after global route, slow: setup -0.380 ns, hold 0.415 ns
+    after global route, fast: setup 3.982 ns, hold 0.056 ns
+    routed, before repair, slow: setup -0.244 ns, hold 0.279 ns
+    routed, before repair, fast: setup 3.995 ns, hold 0.009 ns
+
+with 4 antenna nets left after global route and 3 after the detailed
+route, which ended with 0 violations. The ECO stage split the same long
+nets, placed 3 diodes and rerouted 432 nets around 222 cells. Its route
+went through the counts of the earlier run (7,128, 2,844, 2,511 and 1,382
+after the first four iterations) to 0 after the 21st iteration, and its
+first antenna round found 51 antenna violations, as before, and its route
+reached 0 violations. The second antenna round found 10, as before, and
+was routing them at 06:10.
+
+Every stage took about 1.5 times as long as in run
+``fulvetta_xbar_clean_c48682c``, on a machine whose processor reads 2.0
+GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This run (s)
+     - ``_clean_c48682c`` (s)
+   * - Partition, synthesis to views
+     - 3,141
+     - about 1,840
+   * - Partition detailed route
+     - 2,248
+     - 1,319
+   * - Top placement
+     - 778
+     - 521
+   * - Top global route
+     - 1,566
+     - 942
+   * - Top detailed route
+     - 7,512
+     - 5,054
+   * - ECO
+     - over 7,300, not finished
+     - 5,647
+
+The run was stopped at about 06:15 by the end of the session, in the ECO
+stage's second antenna round, before the stage wrote its database.
+At that pace the three repair rounds, fill, the top's sign-off, the views
+and the checks take about seven hours, more than one session. The build
+folder of this run keeps every database up to the detailed route
+(``5_2_route.odb``), and a second ``make signoff`` in the same clone starts
+again at the ECO stage, since no earlier stamp changes. Nothing of this run
+counts as a sign-off of the top until that ``make signoff`` has ended.
+
 Not done
 --------
 
 * The top has not been signed off on the RTL of 215909d. Run
   ``fulvetta_xbar_clean_c48682c`` stopped in the antenna rounds of its
-  second repair round, so the third round, the top's sign-off, the views
-  and the project's own checks did not run on it, and its build folder is
-  no longer on the machine. A new ``make signoff`` starts from an empty
-  build folder.
+  second repair round, and its build folder is no longer on the machine.
+  Run ``fulvetta_xbar_clean_29978a2`` stopped in the ECO stage, the first of
+  the three repair rounds. The three repair rounds, fill, the top's
+  sign-off, the views and the project's own checks have not run on the
+  repaired RTL.
 * The ECO's slow route in the crossbar was met by the repair's slew margin
   alone. Keeping the split buffers out of that square was not tried; the
   scratch session without the split shows that they were not the main cause.
