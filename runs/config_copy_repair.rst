@@ -490,7 +490,7 @@ went through the counts of the earlier run (7,128, 2,844, 2,511 and 1,382
 after the first four iterations) to 0 after the 21st iteration, and its
 first antenna round found 51 antenna violations, as before, and its route
 reached 0 violations. The second antenna round found 10, as before, and
-was routing them at 06:10.
+its route stood at 80 violations after its 4th iteration at 06:12.
 
 Every stage took about 1.5 times as long as in run
 ``fulvetta_xbar_clean_c48682c``, on a machine whose processor reads 2.0
@@ -518,11 +518,12 @@ GHz:
      - 7,512
      - 5,054
    * - ECO
-     - over 7,300, not finished
+     - over 7,200, not finished
      - 5,647
 
-The run was stopped at about 06:15 by the end of the session, in the ECO
-stage's second antenna round, before the stage wrote its database.
+The run was last read at 06:12, about 7,200 s into the ECO stage, and was
+stopped soon after by the end of the session, in that second antenna
+round, before the stage wrote its database.
 At that pace the three repair rounds, fill, the top's sign-off, the views
 and the checks take about seven hours, more than one session. The build
 folder of this run keeps every database up to the detailed route

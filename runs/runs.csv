@@ -113,4 +113,4 @@ bench_faults_unseen,fa0c755,fulvetta_xbar,bench,,,,,,,"make bench-faults-fail on
 fulvetta_xbar_mutants_lane,fa0c755,fulvetta_xbar,function,,,,,,,"signoff run --only design,bench,coverage,mutants --out build/s_func on the same tree: bench 16 of 16, lines 100%, branches 99.03%, mutants 29 of 30 and 18 of 20 (survivors config_sync.sv:119 and ordering_point.sv:414 twice); record runs/mutants.rst"
 port_agent_mutants_lane,fa0c755,port_agent,function,,,,,,,"signoff run signoff/port_agent.toml --only design,bench,coverage,mutants --out build/s_func_pa on the same tree: bench 15 of 15, lines 100%, branches 99.49%, mutants 30 of 30 and 20 of 20; record runs/mutants.rst"
 port_agent_clean_29978a2,29978a2,port_agent,sign-off,1.261,0,0.099,0,0,243091,"make signoff in a clean clone of 29978a2 (stage inputs of c48682c) with an empty build folder: partition from synthesis (18686 cells) to views in 3141 s, detailed route 2248 s; its sign-off inside make signoff, with the bench of fa0c755: SIGNOFF PASS, 28 passed (lock N/A in the clone), bench 15 of 15, gate simulation 24 of 24, setup 1.2607 ns, hold 0.098862 ns, 17.5 mW; record runs/config_copy_repair.rst"
-fulvetta_xbar_clean_29978a2,29978a2,fulvetta_xbar,ECO (stopped),-0.244,,0.009,0,0,,"the same make signoff: placement 778 s, tree and repair +0.100 ns setup at ss, global route 1566 s (-0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets), detailed route 7512 s (0 violations, 3 antenna nets; -0.244 ns setup at ss and +0.009 ns hold at ff before repair, the figures of this row); ECO route 7128 to 0 violations after the 21st iteration, then its first antenna round (51 found); second antenna round (10 found) routing when the run was stopped at about 06:15 by the end of the session, before the ECO stage wrote its database; the ECO stage had run over 7300 s; every printed figure and route count equal to those of fulvetta_xbar_clean_c48682c, each stage about 1.5 times as long; record runs/config_copy_repair.rst"
+fulvetta_xbar_clean_29978a2,29978a2,fulvetta_xbar,ECO (stopped),-0.244,,0.009,0,0,,"the same make signoff: placement 778 s, tree and repair +0.100 ns setup at ss, global route 1566 s (-0.380 ns setup at ss, +0.056 ns hold at ff, 4 antenna nets), detailed route 7512 s (0 violations, 3 antenna nets; -0.244 ns setup at ss and +0.009 ns hold at ff before repair, the figures of this row); ECO route 7128 to 0 violations after the 21st iteration, then its first antenna round (51 found); second antenna round (10 found) at 80 violations after its 4th iteration when last read at 06:12, about 7200 s into the ECO stage; stopped soon after by the end of the session, before the ECO stage wrote its database; every printed figure and route count equal to those of fulvetta_xbar_clean_c48682c, each stage about 1.5 times as long; record runs/config_copy_repair.rst"
